@@ -133,13 +133,23 @@ test-checks: $(BUILD)/place/4_placed.odb
 include flow/backend.mk
 
 # SIGN-OFF
-# Everything from the checkout to GDS, then the whole signoff run and the project's own scripts on the final views.
+# Everything from the checkout to GDS, then the whole signoff run and the project's own scripts on the
+# final views. A failing part doesn't stop the others, so one run shows every miss, and the target
+# fails if any part did.
 .PHONY: signoff own-checks
-signoff: final scan-shift own-checks
-	$(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/full
+signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/full || status=1; \
+	exit $$status
 
-own-checks: $(FINAL)/rename_stage.odb
-	scripts/xcheck.sh $(FINAL)/rename_stage.v $(BUILD)/xcheck_final
-	$(PYTHON_EXE) scripts/check_slvt.py $(FINAL)/rename_stage.v
-	$(call openroad,scripts/check_floorplan.tcl,$(FINAL)/check_floorplan.log,FLOORPLAN_DB=$(BUILD)/floorplan/2_scan.odb INPUT=$(FINAL)/rename_stage.odb)
-	scripts/check_withdrawn.sh $(BUILD)/synth/rename_stage.v $(FINAL)/rename_stage.v $(FINAL)/rename_stage.def $(FINAL)/rename_stage.gds
+own-checks: $(FINAL)/done.txt
+	@status=0; \
+	scripts/xcheck.sh $(FINAL)/rename_stage.v $(BUILD)/xcheck_final || status=1; \
+	$(PYTHON_EXE) scripts/check_slvt.py $(FINAL)/rename_stage.v || status=1; \
+	env KIT=$(KIT) FLOORPLAN_DB=$(BUILD)/floorplan/2_scan.odb INPUT=$(FINAL)/rename_stage.odb \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(FINAL)/check_floorplan.log 2>&1 || { tail -30 $(FINAL)/check_floorplan.log; status=1; }; \
+	grep -h "^CHECK" $(FINAL)/check_floorplan.log; \
+	scripts/check_withdrawn.sh $(BUILD)/synth/rename_stage.v $(FINAL)/rename_stage.v $(FINAL)/rename_stage.def $(FINAL)/rename_stage.gds || status=1; \
+	exit $$status

@@ -324,12 +324,20 @@ Floorplan
 ---------
 
 Utilization is taken over the L: standard cells, taps and macros over the
-core less the notch. Logic of about 6,500 um2 (5,700 scan flops are 2,100 of
-it) plus 2,890 um2 of macros at 52% give about 18,100 um2 of L, so the
-bounding box is about 155 x 155 um and the notch about 78 x 78 um in the
-northeast. The outline is fixed at RTL freeze from the first synthesis and
-never grows. The notch is a hard placement blockage with routing blockages on
-M1 to M9.
+core less the notch. The outline was sized from the frozen netlist (commit
+c3079e2, 58,745 cells with 5,692 scan flops), whose logic of about
+6,700 um2 and the 2,890 um2 of macros give 52% over the L. It is fixed at
+RTL freeze and never grows.
+
+===================  ============================================
+die                  163.512 x 163.620 um, 26,754 um2
+core                 161.352 x 161.460 um, 1.08 um inside the die
+notch                from (81.756, 81.810) to the core's northeast
+                     corner (162.432, 162.540), 80.676 x 80.730 um
+L                    the core less the notch, 19,539 um2
+===================  ============================================
+
+The notch is a hard placement blockage with routing blockages on M1 to M9.
 
 - Map macros 0 to 3 stand in a column on the west edge from the north edge
   down, mirrored (MY) so that their M4 pins face east toward the map banks.

@@ -24,20 +24,28 @@ $(BUILD)/route/1_global.odb: $(BUILD)/route/1_inputs.sha
 
 # DETAILED ROUTE AND FILL
 route: $(BUILD)/route/1_route.odb
-$(BUILD)/route/2_inputs.sha: $(BUILD)/route/1_global.odb flow/route.tcl $(FLOW_COMMON)
+$(BUILD)/route/2_inputs.sha: $(BUILD)/route/1_global.odb flow/route.tcl flow/markers.tcl $(FLOW_COMMON)
 	@$(STAMP) $@ $^ THREADS=$(THREADS)
 $(BUILD)/route/1_route.odb: $(BUILD)/route/2_inputs.sha
 	$(call openroad,flow/route.tcl,$(BUILD)/route/1_route.log,INPUT=$(BUILD)/route/1_global.odb REPORTS=$(ROUTE_REPORTS) OUTPUT=$@)
+
+# ROUTING ECO
+# Markers that detailed routing leaves are repaired on the routed database, then the block is filled.
+eco: $(BUILD)/route/2_eco.odb
+$(BUILD)/route/3_inputs.sha: $(BUILD)/route/1_route.odb flow/route_eco.tcl flow/markers.tcl $(FLOW_COMMON)
+	@$(STAMP) $@ $^ THREADS=$(THREADS)
+$(BUILD)/route/2_eco.odb: $(BUILD)/route/3_inputs.sha
+	$(call openroad,flow/route_eco.tcl,$(BUILD)/route/2_eco.log,INPUT=$(BUILD)/route/1_route.odb DRC=$(ROUTE_REPORTS)/route_drc.rpt REPORTS=$(ROUTE_REPORTS) OUTPUT=$@)
 
 # FINAL VIEWS
 FINAL = $(BUILD)/final
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 final: $(FINAL)/done.txt
-$(FINAL)/inputs.sha: $(BUILD)/route/1_route.odb flow/finish.tcl flow/timing_model.tcl flow/report_corner.tcl \
+$(FINAL)/inputs.sha: $(BUILD)/route/2_eco.odb flow/finish.tcl flow/timing_model.tcl flow/report_corner.tcl \
 		scripts/stream_gds.py scripts/layout_image.py $(SDC_FILES) $(FLOW_COMMON)
 	@$(STAMP) $@ $^ THREADS=$(THREADS)
 $(FINAL)/rename_stage.odb: $(FINAL)/inputs.sha
-	$(call openroad,flow/finish.tcl,$(FINAL)/finish.log,INPUT=$(BUILD)/route/1_route.odb SDC=constraints/func.sdc OUTPUT=$(FINAL))
+	$(call openroad,flow/finish.tcl,$(FINAL)/finish.log,INPUT=$(BUILD)/route/2_eco.odb SDC=constraints/func.sdc OUTPUT=$(FINAL))
 $(FINAL)/rename_stage.gds: $(FINAL)/rename_stage.odb
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(FINAL)/rename_stage.def --top rename_stage \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $$(tclsh scripts/kit_lefs.tcl $(KIT)) \
@@ -72,4 +80,4 @@ $(SCAN)/done.txt: $(SCAN)/placed.v $(FINAL)/rename_stage.odb scripts/scan_shift.
 	grep -q "^FAIL scan chain\|Assertion failed.*FAIL scan chain" $(SCAN)/cut.log
 	@grep -h "^PASS\|^FAIL\|^CUT" $(SCAN)/placed.log $(SCAN)/final.log $(SCAN)/cut.log | tee $@
 
-.PHONY: cts global_route route final scan-shift
+.PHONY: cts global_route route eco final scan-shift

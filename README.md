@@ -54,7 +54,7 @@ Closed:
   detailed placement on the L floorplan, with eight scan chains stitched by
   placement. signoff's early run passes on the stitched database.
 - Outline: die 163.512 x 163.620 um, core 161.352 x 161.460 um, notch from
-  (81.756, 81.810) to the core corner, about 19,509 um2 of L.
+  (81.756, 81.810) to the core corner, 19,539 um2 of L.
 
 Open (also in `signoff/pending` once a whole run has named them):
 - Setup at placement misses by 6.1 ps, and by 19.2 ps after global-route
