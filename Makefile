@@ -124,6 +124,12 @@ $(CHECKS)/done.txt: $(CHECKS)/inputs.sha
 	scripts/check_withdrawn.sh $(BUILD)/synth/rename_stage.v
 	@grep -h "CHECK PASS" $(CHECKS)/*.log | tee $@
 
+# FEED POINTS
+# signoff's [power] sources follow the feed points of the placed design's IR estimate.
+.PHONY: power-sources
+power-sources: $(REPORTS)/done.txt
+	$(PYTHON_EXE) scripts/power_sources.py $(REPORTS)/ir_sources.txt signoff/rename_stage.toml
+
 # OWN CHECKS ON BAD INPUTS
 test-checks: $(BUILD)/place/4_placed.odb
 	tests/run_checks.sh $(BUILD)

@@ -351,3 +351,10 @@ The notch is a hard placement blockage with routing blockages on M1 to M9.
 
 The power grid has rails on M1 and M2, straps on M5 and M6 that also reach
 the macros' M4 pins, and a mesh on M8 and M9. Signals route on M2 to M7.
+
+The block is fed from microbumps above it. We model them as 16 um pads at a
+43.2 um pitch, VDD and VSS alternating in a checkerboard that starts at the
+core's southwest corner and goes as far as a whole pad fits, with none over
+the notch. Each pad feeds the M9 straps of its own net under it at points
+every 2 um. These points are the sources of the static IR analysis, and
+each macro is taken at 1.5 mW.

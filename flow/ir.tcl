@@ -34,8 +34,9 @@ foreach {net volts parity} [list VDD $ir_supply 0 VSS 0.0 1] {
     }
     set locations [open $env(REPORTS)/ir_$net.loc w]
     set half [expr {$ir_pad_size / 2}]
-    set columns [expr {int([microns [$core dx]] / $ir_bump_pitch)}]
-    set rows [expr {int([microns [$core dy]] / $ir_bump_pitch)}]
+    # Pads stand at the bump pitch from the core's southwest corner for as far as a whole pad fits.
+    set columns [expr {int(([microns [$core dx]] - $half - $ir_bump_pitch / 2) / $ir_bump_pitch) + 1}]
+    set rows [expr {int(([microns [$core dy]] - $half - $ir_bump_pitch / 2) / $ir_bump_pitch) + 1}]
     for {set column 0} {$column < $columns} {incr column} {
         for {set row 0} {$row < $rows} {incr row} {
             if {($column + $row) % 2 != $parity} continue
