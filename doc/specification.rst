@@ -347,7 +347,9 @@ The notch is a hard placement blockage with routing blockages on M1 to M9.
   decode pins. Dependence, steering and allocation sit at the inner corner of
   the L, the free lists and stamps in the southeast below the notch next to
   the retire pins, and the crossbar along the south edge.
-- Macros abut in their columns or keep 14 um, since shorter rows get no taps.
+- Macros in a column stand 96 nm apart, which holds no row. The lowest pin
+  of a macro is 48 nm above its edge, and the macro below counts as wide M4
+  metal, which needs 72 nm of spacing.
 
 The power grid has rails on M1 and M2, straps on M5 and M6 that also reach
 the macros' M4 pins, and a mesh on M8 and M9. Signals route on M2 to M7.

@@ -123,7 +123,7 @@ foreach inst $macros {
     } else {
         error "bank $bank of [$inst getName] has no column"
     }
-    set y [expr {$core_y1 - ($slot + 1) * $macro_height}]
+    set y [expr {$core_y1 - ($slot + 1) * $macro_height - $slot * $floorplan_macro_gap}]
 
     # The macro pins are 24 nm squares on M4 at the pin edge. Each must cross an M3 track, or the router
     # finds no access to some of them (DRT-0255 on the unmirrored column), and sits on an M4 track.
@@ -165,7 +165,7 @@ foreach name $branch_pins {
     incr index
 }
 
-set macro_column_bottom [expr {$core_y1 - [llength $floorplan_map_banks] * $macro_height}]
+set macro_column_bottom [expr {$core_y1 - [llength $floorplan_map_banks] * ($macro_height + $floorplan_macro_gap)}]
 set quarter [expr {$die_width / 4.0}]
 set_io_pin_constraint -pin_names [dict get $ports_of decode] -region top:[expr {$core_x0}]-[expr {$notch_x0 - 1.0}]
 set_io_pin_constraint -pin_names [dict get $ports_of retire] -region right:[expr {$core_y0}]-[expr {$notch_y0 - 1.0}]

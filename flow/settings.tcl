@@ -6,6 +6,9 @@ set floorplan_map_banks {0 1 2 3}
 set floorplan_free_banks {4 5 6 7}
 set floorplan_row_halo 2.0
 set floorplan_pin_room 4.0                ;# half-density strip beside each macro pin edge, in um
+# The lowest pin of a macro is 48 nm above its edge, and the macro below is one wide M4 obstruction,
+# which needs 72 nm. Abutted macros left that pin's access wire in breach on every abutment.
+set floorplan_macro_gap 0.096             ;# um between macros of a column
 set notch_clearance 0.27                  ;# routing blockages start this far inside the notch, in um
 
 # TAPS

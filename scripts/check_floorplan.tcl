@@ -72,7 +72,8 @@ proc pin_box {bterm} {
     return {}
 }
 set macro_height [[$db findMaster $floorplan_macro_master] getHeight]
-set macro_column_bottom [expr {[$core yMax] - [llength $floorplan_map_banks] * $macro_height}]
+set macro_pitch [expr {$macro_height + [dbu $floorplan_macro_gap]}]
+set macro_column_bottom [expr {[$core yMax] - [llength $floorplan_map_banks] * $macro_pitch}]
 set quarter [expr {[$die dx] / 4.0}]
 foreach {interface side patterns} $port_groups {
     set count 0
@@ -117,7 +118,7 @@ foreach inst [macro_insts $floorplan_macro_master] {
         set ok [expr {$slot >= 0 && [$inst getOrient] eq "R0" && abs([$box xMax] - $notch_x0) <= $snap}]
         set where "free-vector bank $bank, R0 against the notch"
     }
-    set ok [expr {$ok && abs([$box yMax] - ([$core yMax] - $slot * $macro_height)) <= $snap}]
+    set ok [expr {$ok && abs([$box yMax] - ([$core yMax] - $slot * $macro_pitch)) <= $snap}]
     result $ok "$where, slot $slot from the north edge ([$inst getOrient] at [microns [$box xMin]], [microns [$box yMin]])"
 }
 
