@@ -15,6 +15,7 @@ module dispatch_crossbar (
   logic [5:0][1:0]      slot_lane;
   logic [3:0][2:0][5:0] lane_select;
   logic [3:0][2:0]      lane_fill;
+  logic [3:0][2:0]      lane_load;
 
   // LANE ORDER
   always_comb begin
@@ -27,7 +28,8 @@ module dispatch_crossbar (
   end
 
   // OUTPUT FLOPS
-  // Lanes load only with a micro-op, so an idle lane holds its last one.
+  // Lanes load only with a micro-op, so an idle lane holds its last one. A flush, restore or port
+  // reset clears the valids, so the micro-ops of that cycle must not load either.
   for (genvar c = 0; c < 4; c++) begin : gen_cluster
     for (genvar l = 0; l < 3; l++) begin : gen_lane
       logic        lane_clk;
@@ -39,6 +41,7 @@ module dispatch_crossbar (
       end
 
       assign lane_fill[c][l] = |lane_select[c][l];
+      assign lane_load[c][l] = lane_fill[c][l] & ~(port_reset | flush | restore);
 
       always_comb begin
         selected_uop = '0;
@@ -49,7 +52,7 @@ module dispatch_crossbar (
 
       clock_gate u_clock_gate (
         .clk       (clk),
-        .enable    (lane_fill[c][l]),
+        .enable    (lane_load[c][l]),
         .scan_en   (scan_en),
         .gated_clk (lane_clk)
       );

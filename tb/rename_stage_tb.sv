@@ -263,6 +263,20 @@ module rename_stage_tb;
   bit             s_ckpt_valid;
   bit [5:0]       s_ckpt_id;
 
+  // HELD VALUES AT THE PORTS
+  // A held value is judged only once it was loaded after power-up or the last reset, because the
+  // reset gives these flops no value.
+  bit             lane_loaded [4][3];
+  bit [63:0]      lane_last [4][3];
+  longint         lane_last_cycle [4][3];
+  bit             lane_bad [4][3];
+  bit [63:0]      lane_bad_value [4][3];
+  bit             ckpt_id_loaded;
+  bit [5:0]       ckpt_id_last;
+  longint         ckpt_id_last_cycle;
+  bit             ckpt_id_bad;
+  bit [5:0]       ckpt_id_bad_value;
+
   // MICRO-OP BUILDERS
   function automatic bit [47:0] plain_uop(int source1, int source2, int dest, bit branch = 0);
     bit [47:0] u = '0;
@@ -380,6 +394,7 @@ module rename_stage_tb;
     pending.delete();
     inflight.delete();
     for (int c = 0; c < 4; c++) held[c] = 0;
+    forget_held();
     recompute_live();
     if (offer_wrong) offer_valid = 0;
     last_redirect = -100;
@@ -594,6 +609,55 @@ module rename_stage_tb;
       fail($sformatf("br_ckpt_valid expected %0d seen %0d", model.port.ckpt_valid, s_ckpt_valid));
     else if (s_ckpt_valid && s_ckpt_id != model.port.ckpt_id)
       fail($sformatf("br_ckpt_id expected %0d seen %0d", model.port.ckpt_id, s_ckpt_id));
+  endtask
+
+  // HELD VALUE CHECK
+  // An idle lane shows the micro-op of the last cycle in which its valid was 1, and br_ckpt_id the
+  // last announced ID, across redirects too. A wrong value is reported once while it stays.
+  function automatic void forget_held();
+    for (int c = 0; c < 4; c++)
+      for (int l = 0; l < 3; l++) begin
+        lane_loaded[c][l] = 0;
+        lane_bad[c][l] = 0;
+      end
+    ckpt_id_loaded = 0;
+    ckpt_id_bad = 0;
+  endfunction
+
+  task automatic check_held();
+    if (!compare_enabled) return;
+    for (int c = 0; c < 4; c++)
+      for (int l = 0; l < 3; l++) begin
+        if (s_valid[c][l]) begin
+          lane_loaded[c][l] = 1;
+          lane_last[c][l] = s_uop[c][l];
+          lane_last_cycle[c][l] = cycle;
+          lane_bad[c][l] = 0;
+        end else if (lane_loaded[c][l] && s_uop[c][l] != lane_last[c][l]) begin
+          if (!(lane_bad[c][l] && s_uop[c][l] == lane_bad_value[c][l]))
+            fail($sformatf("disp%0d_uop lane %0d idle: expected the micro-op last carried in cycle %0d, %016h %s, seen %016h %s",
+                           c, l, lane_last_cycle[c][l], lane_last[c][l], uop_text(lane_last[c][l]),
+                           s_uop[c][l], uop_text(s_uop[c][l])));
+          lane_bad[c][l] = 1;
+          lane_bad_value[c][l] = s_uop[c][l];
+        end else begin
+          lane_bad[c][l] = 0;
+        end
+      end
+    if (s_ckpt_valid) begin
+      ckpt_id_loaded = 1;
+      ckpt_id_last = s_ckpt_id;
+      ckpt_id_last_cycle = cycle;
+      ckpt_id_bad = 0;
+    end else if (ckpt_id_loaded && s_ckpt_id != ckpt_id_last) begin
+      if (!(ckpt_id_bad && s_ckpt_id == ckpt_id_bad_value))
+        fail($sformatf("br_ckpt_id with br_ckpt_valid 0: expected %0d, announced in cycle %0d, seen %0d",
+                       ckpt_id_last, ckpt_id_last_cycle, s_ckpt_id));
+      ckpt_id_bad = 1;
+      ckpt_id_bad_value = s_ckpt_id;
+    end else begin
+      ckpt_id_bad = 0;
+    end
   endtask
 
   // END-TO-END CHECKS AT THE DISPATCH PORTS
@@ -870,6 +934,7 @@ module rename_stage_tb;
                model.alloc.valid, model.alloc.id, model.alloc.step, model.alloc.count, model.buffer_count,
                model.buffer[0].id, model.buffer[1].id, offer_group);
     compare_outputs();
+    check_held();
     track_dispatch();
     track_decode();
     if (drive_rst_n && !junk_now) track_branch();
