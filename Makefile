@@ -145,6 +145,7 @@ include flow/backend.mk
 .PHONY: signoff own-checks
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory congestion || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/full || status=1; \

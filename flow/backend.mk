@@ -22,6 +22,16 @@ $(BUILD)/route/1_inputs.sha: $(BUILD)/cts/1_cts.odb flow/global_route.tcl $(SDC_
 $(BUILD)/route/1_global.odb: $(BUILD)/route/1_inputs.sha
 	$(call openroad,flow/global_route.tcl,$(BUILD)/route/1_global.log,INPUT=$(BUILD)/cts/1_cts.odb SDC=constraints/func.sdc REPORTS=$(ROUTE_REPORTS) OUTPUT=$@)
 
+# CONGESTION MAP
+# Route-guide demand over tracks in each gcell, drawn from the global route.
+congestion: $(ROUTE_REPORTS)/congestion.png
+$(ROUTE_REPORTS)/map_inputs.sha: $(BUILD)/route/1_global.odb scripts/congestion_map.tcl scripts/congestion_map.py scripts/png.py $(FLOW_COMMON)
+	@$(STAMP) $@ $^ THREADS=$(THREADS)
+$(ROUTE_REPORTS)/congestion.png: $(ROUTE_REPORTS)/map_inputs.sha
+	$(call openroad,scripts/congestion_map.tcl,$(ROUTE_REPORTS)/congestion_map.log,INPUT=$(BUILD)/route/1_global.odb OUTPUT=$(ROUTE_REPORTS)/usage.csv)
+	$(PYTHON_EXE) scripts/congestion_map.py $(ROUTE_REPORTS)/usage.csv $@
+	@grep -h "^CONGESTION" $(ROUTE_REPORTS)/congestion_map.log
+
 # DETAILED ROUTE AND FILL
 route: $(BUILD)/route/1_route.odb
 $(BUILD)/route/2_inputs.sha: $(BUILD)/route/1_global.odb flow/route.tcl flow/markers.tcl $(FLOW_COMMON)
@@ -80,4 +90,4 @@ $(SCAN)/done.txt: $(SCAN)/placed.v $(FINAL)/rename_stage.odb scripts/scan_shift.
 	grep -q "^FAIL scan chain\|Assertion failed.*FAIL scan chain" $(SCAN)/cut.log
 	@grep -h "^PASS\|^FAIL\|^CUT" $(SCAN)/placed.log $(SCAN)/final.log $(SCAN)/cut.log | tee $@
 
-.PHONY: cts global_route route eco final scan-shift
+.PHONY: cts global_route congestion route eco final scan-shift

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 # usage: unit_map.py DEF PNG
 import re
-import struct
 import sys
-import zlib
+
+from png import write_png
 
 SIZE = 480
 UNITS = [
@@ -74,15 +74,7 @@ def main():
         print("FAIL no placed component")
         return 1
 
-    # PNG
-    raw = b"".join(b"\x00" + bytes(channel for pixel in row for channel in pixel) for row in pixels)
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-    png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", SIZE, SIZE, 8, 2, 0, 0, 0))
-    png += chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b"")
-    open(sys.argv[2], "wb").write(png)
+    write_png(sys.argv[2], pixels)
     print(f"{count} components drawn into {sys.argv[2]}")
     return 0
 
