@@ -6,6 +6,7 @@ import sys
 from png import write_png
 
 SIZE = 480
+TILE = 4
 SCALE = [(0.0, (255, 255, 255)), (0.4, (255, 240, 160)), (0.7, (250, 160, 60)), (1.0, (200, 20, 20))]
 
 
@@ -26,15 +27,22 @@ def main():
     width = max(float(row["x1"]) for row in rows)
     height = max(float(row["y1"]) for row in rows)
     scale = SIZE / max(width, height)
-    pixels = [[(255, 255, 255)] * SIZE for _ in range(SIZE)]
+
+    # Gcells are averaged in tiles of TILE x TILE, because single gcells are too small to read.
+    step = (float(rows[0]["x1"]) - float(rows[0]["x0"])) * TILE
+    tiles = {}
     for row in rows:
-        colour = colour_of(float(row["usage"]))
-        for y in range(int(float(row["y0"]) * scale), min(SIZE, int(float(row["y1"]) * scale) + 1)):
-            for x in range(int(float(row["x0"]) * scale), min(SIZE, int(float(row["x1"]) * scale) + 1)):
+        key = (int(float(row["x0"]) / step), int(float(row["y0"]) / step))
+        tiles.setdefault(key, []).append(float(row["usage"]))
+    pixels = [[(255, 255, 255)] * SIZE for _ in range(SIZE)]
+    for (column, line), usages in tiles.items():
+        colour = colour_of(sum(usages) / len(usages))
+        for y in range(int(line * step * scale), min(SIZE, int((line + 1) * step * scale))):
+            for x in range(int(column * step * scale), min(SIZE, int((column + 1) * step * scale))):
                 pixels[SIZE - 1 - y][x] = colour
     write_png(sys.argv[2], pixels)
-    worst = max(float(row["usage"]) for row in rows)
-    print(f"{len(rows)} gcells drawn into {sys.argv[2]}, worst usage {worst:.2f}")
+    worst = max(sum(usages) / len(usages) for usages in tiles.values())
+    print(f"{len(rows)} gcells drawn into {sys.argv[2]} in {step:.2f} um tiles, worst tile usage {worst:.2f}")
     return 0
 
 
