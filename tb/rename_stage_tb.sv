@@ -1181,6 +1181,28 @@ module rename_stage_tb;
     drain();
   endtask
 
+  // The branch sits in slot 5 with a destination of its own, so every slot writes the checkpoint
+  // map. Over 31 rounds each slot writes each register once.
+  task automatic checkpoint_map_writes();
+    bit [5:0][47:0] u;
+    int g;
+    $display("CASE checkpoint map written by every slot up to the branch");
+    quiet_knobs();
+    release_mode = 2;
+    for (int round = 0; round < 31; round++) begin
+      for (int s = 0; s < 6; s++) u[s] = plain_uop(random_register(), 0, 1 + (round + 5 * s) % 31, s == 5);
+      g = queue_group(6, u);
+      wait_announced(g);
+      force_redirect = 1;
+      force_redirect_id = 6'(ckpt_of[g]);
+      tick();
+      queue_map_readers();
+      run(1);
+      while (script.size() > 0 || pending.size() > 0) tick();
+    end
+    drain();
+  endtask
+
   task automatic test_restore();
     int       groups [3];
     bit [5:0] ids [3];
@@ -1230,6 +1252,7 @@ module rename_stage_tb;
     end
     if (restore_max > 4) fail($sformatf("restore took %0d cycles", restore_max));
     drain();
+    checkpoint_map_writes();
   endtask
 
   // Returns with cycle F done, so the next cycle is F+1.
@@ -1388,6 +1411,69 @@ module rename_stage_tb;
     drain();
   endtask
 
+  // Tags freed while no checkpoint is taken are held live for 130 sequence steps. The redirect
+  // to 8 below the sequence then spans their stamp value after the 7-bit wrap, and it frees one
+  // of them only if its stamp failed to expire.
+  task automatic stamp_wrap();
+    bit [5:0][47:0] u;
+    int       free_tags;
+    int       g;
+    longint   first;
+    int       k;
+    drain();
+    if (arch_enables != 4'hf) config_write(0, 28'hf);
+    quiet_knobs();
+    release_mode = 2;
+    retire_mode = 2;
+    free_tags = 4 * (PREGS_PER_CLUSTER - 1);
+    for (int r = 1; r < 32; r++) if (!arch_dead[r]) free_tags--;
+
+    // take every free tag and free all of them but the one mapped last
+    u = '0;
+    for (int i = 0; i < free_tags; i++) begin
+      u[0] = plain_uop(0, 0, 1);
+      g = queue_group(1, u);
+    end
+    wait_dispatched(g);
+    retire_mode = 0;
+    while (inflight.size() > 0) tick();
+
+    // take them again but one, then free the tag that r1 held
+    retire_mode = 2;
+    for (int i = 0; i < free_tags - 1; i++) begin
+      u[0] = plain_uop(0, 0, 1);
+      g = queue_group(1, u);
+    end
+    wait_dispatched(g);
+    force_retire = 1;
+    tick();
+
+    // 130 checkpoints, the last eight kept live
+    release_mode = 0;
+    first = announce_count;
+    for (int i = 0; i < 130; i++) begin
+      u[0] = plain_uop(0, 0, 0, 1);
+      g = queue_group(1, u);
+    end
+    while (announce_count < first + 122) tick();
+    release_mode = 2;
+    wait_announced(g);
+    k = -1;
+    for (int id = 0; id < 64; id++) if (id_live[id] && id_order[id] == first + 122) k = id;
+    if (k < 0) fatal("stamp case: checkpoint 8 below the sequence is not live");
+    force_redirect = 1;
+    force_redirect_id = 6'(k);
+    tick();
+
+    // only the two free tags may be taken until retire resumes
+    decode_rate = 100;
+    group_min = 1;
+    group_max = 1;
+    no_dest_percent = 0;
+    run(24);
+    drain();
+  endtask
+
   task automatic test_limits();
     $display("CASE 64 taken checkpoints");
     quiet_knobs();
@@ -1441,6 +1527,9 @@ module rename_stage_tb;
       bogus_percent = 0;
       drain();
     end
+
+    $display("CASE stamps across the sequence wrap");
+    stamp_wrap();
   endtask
 
   // REVIEW CASES
@@ -1705,21 +1794,23 @@ module rename_stage_tb;
     end
   endtask
 
-  task automatic case_c4();
+  // The write and the branch follow lead plain slots, and the enables written must differ from
+  // 1111 in the bits to be checked.
+  task automatic case_c4(bit [3:0] enables_value, int lead);
     bit [5:0][47:0] u;
     int b;
-    $display("CASE C4 configuration write and branch in one group");
     for (int variant = 0; variant < 4; variant++) begin
       int        register = variant / 2;
       bit        write_first = variant % 2 == 0;
-      bit [27:0] data = register == 0 ? 28'h3 : 28'd11;
+      bit [27:0] data = register == 0 ? 28'(enables_value) : 28'd11;
       quiet_knobs();
       release_mode = 2;
       u = '0;
-      u[0] = write_first ? config_uop(1, register, data) : plain_uop(2, 0, 0, 1);
-      u[1] = write_first ? plain_uop(2, 0, 0, 1) : config_uop(1, register, data);
-      u[2] = config_uop(0, register, 0);
-      b = queue_group(3, u);
+      for (int s = 0; s < lead; s++) u[s] = random_uop();
+      u[lead] = write_first ? config_uop(1, register, data) : plain_uop(2, 0, 0, 1);
+      u[lead + 1] = write_first ? plain_uop(2, 0, 0, 1) : config_uop(1, register, data);
+      u[lead + 2] = config_uop(0, register, 0);
+      b = queue_group(lead + 3, u);
       u = '0;
       u[0] = config_uop(0, register, 0);
       void'(queue_group(1, u));
@@ -1771,9 +1862,10 @@ module rename_stage_tb;
     case_c1();
     case_c2();
     case_c3();
-    case_c4();
+    $display("CASE C4 configuration write and branch in one group");
+    case_c4(4'b0011, 0);
     $display("CASE F8 enables written after a branch, then the redirect");
-    case_c4();
+    case_c4(4'b0101, 1);
     case_f9();
     $display("CASE F10 minimum reset and first access");
     reset_first_access(1);
