@@ -40,12 +40,13 @@ $(BUILD)/route/1_route.odb: $(BUILD)/route/2_inputs.sha
 	$(call openroad,flow/route.tcl,$(BUILD)/route/1_route.log,INPUT=$(BUILD)/route/1_global.odb REPORTS=$(ROUTE_REPORTS) OUTPUT=$@)
 
 # ROUTING ECO
-# Markers that detailed routing leaves are repaired on the routed database, then the block is filled.
+# Late port-register branches and the markers that detailed routing leaves are repaired on the routed
+# database, then the block is filled.
 eco: $(BUILD)/route/2_eco.odb
-$(BUILD)/route/3_inputs.sha: $(BUILD)/route/1_route.odb flow/route_eco.tcl flow/markers.tcl $(FLOW_COMMON)
+$(BUILD)/route/3_inputs.sha: $(BUILD)/route/1_route.odb flow/route_eco.tcl flow/markers.tcl $(SDC_FILES) $(FLOW_COMMON)
 	@$(STAMP) $@ $^ THREADS=$(THREADS)
 $(BUILD)/route/2_eco.odb: $(BUILD)/route/3_inputs.sha
-	$(call openroad,flow/route_eco.tcl,$(BUILD)/route/2_eco.log,INPUT=$(BUILD)/route/1_route.odb DRC=$(ROUTE_REPORTS)/route_drc.rpt REPORTS=$(ROUTE_REPORTS) OUTPUT=$@)
+	$(call openroad,flow/route_eco.tcl,$(BUILD)/route/2_eco.log,INPUT=$(BUILD)/route/1_route.odb SDC=constraints/func.sdc DRC=$(ROUTE_REPORTS)/route_drc.rpt REPORTS=$(ROUTE_REPORTS) OUTPUT=$@)
 
 # FINAL VIEWS
 FINAL = $(BUILD)/final

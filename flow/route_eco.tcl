@@ -4,11 +4,35 @@ source [file join [file dirname [info script]] markers.tcl]
 read_db $env(INPUT)
 file mkdir $env(REPORTS)
 set block [ord::get_db_block]
+read_timing_libs SS
+source $kit_set_rc
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+estimate_parasitics -placement
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { return [$iterm getInst] }
+    }
+    error "net [$net getName] has no driving cell"
+}
+
+proc register_mean {} {
+    set values {}
+    foreach inst [get_cells *] {
+        if {[string match SDFH* [get_property $inst ref_name]]} {
+            lappend values [get_property [get_pins -of_objects $inst -filter "name == CLK"] arrival_max_rise]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
 
 # Signal nets named by a marker, and those whose route guides come within a micron of it on the
 # marker's layer or next to it.
 proc marker_nets {markers} {
+    if {![llength $markers]} { return {} }
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
     set reach [dbu 1.0]
@@ -43,21 +67,107 @@ proc marker_nets {markers} {
     return [dict values $found]
 }
 
+# PORT REGISTERS
+# Registers that capture from an input port or launch to an output port, as the clock report takes them.
+set port_registers {}
+foreach path_end [find_timing_paths -from [all_inputs] -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set cell [get_cells -of_objects [get_property $path_end endpoint]]
+    if {[string match SDFH* [get_property $cell ref_name]]} { dict set port_registers [get_full_name $cell] 1 }
+}
+foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 1] {
+    set start [get_property $path_end startpoint]
+    if {[get_property $start is_port]} continue
+    set cell [get_cells -of_objects $start]
+    if {[string match SDFH* [get_property $cell ref_name]]} { dict set port_registers [get_full_name $cell] 1 }
+}
+
+# LATE BRANCHES
+# Port registers must lie within 5% of the period (62.5 ps) of the register mean at every corner. A
+# branch whose leaf buffers hang on a long wire clocks its registers late at SS. The leaf buffer and
+# its driver are upsized, which sharpens the edges on that branch without moving the rest of the tree.
+set offset_limit 55.0                     ;# ps at SS, under the bar by a margin for extraction
+set mean [register_mean]
+set buffers {}
+foreach name [dict keys $port_registers] {
+    set offset [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $mean}]
+    if {$offset <= $offset_limit} continue
+    set leaf_buffer [driver_inst [[sta::sta_to_db_pin [get_pins $name/CLK]] getNet]]
+    set driver [driver_inst [[$leaf_buffer findITerm A] getNet]]
+    puts [format "CLOCK ECO %s %.1f ps after the mean, leaf %s, driver %s" $name $offset [$leaf_buffer getName] [$driver getName]]
+    dict set buffers [$driver getName] $driver
+    dict set buffers [$leaf_buffer getName] $leaf_buffer
+}
+
+set swapped {}
+set clock_nets {}
+set stronger [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+dict for {name buffer} $buffers {
+    if {[[$buffer getMaster] getName] ne "BUFx12_ASAP7_75t_L"} continue
+    lappend swapped $buffer
+}
+
+if {[llength $swapped]} {
+    set setup_before [sta::worst_slack_cmd max]
+    set hold_before [sta::worst_slack_cmd min]
+
+    # Only the resized buffers may move in legalization. Every net whose pins moved is routed again.
+    global_route -start_incremental
+    set locations {}
+    foreach inst [$block getInsts] {
+        dict set locations [$inst getName] [$inst getLocation]
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    foreach buffer $swapped {
+        $buffer swapMaster $stronger
+        $buffer setPlacementStatus PLACED
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+        if {[$inst getLocation] ne [dict get $locations [$inst getName]] || $inst in $swapped} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set clock_nets [$net getName] $net }
+            }
+        }
+    }
+    foreach net [dict values $clock_nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    puts "CLOCK ECO [llength $swapped] clock buffers upsized, [dict size $clock_nets] nets to route again"
+
+    estimate_parasitics -placement
+    puts [format "CLOCK ECO setup WNS %.1f to %.1f ps, hold WNS %.1f to %.1f ps" \
+        [sta::time_sta_ui $setup_before] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+        [sta::time_sta_ui $hold_before] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    set mean [register_mean]
+    foreach name [dict keys $port_registers] {
+        set offset [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $mean}]
+        if {$offset > $offset_limit} { puts [format "CLOCK ECO %s still %.1f ps after the mean" $name $offset] }
+    }
+} else {
+    puts "CLOCK ECO no port register beyond $offset_limit ps"
+}
+
 # MARKER REPAIR
 # Markers that the router's own iterations leave are repaired by taking up every wire near them and
 # routing those nets again with the rest in place, which changes the order the router meets them in.
+# The nets of the clock edits are routed in the same pass.
 set markers [read_route_markers $env(DRC)]
 puts "ECO [llength $markers] markers after detailed routing"
 foreach marker $markers { puts "ECO marker $marker" }
 set round 0
-while {[llength $markers] && $round < 3} {
+while {([llength $markers] || [dict size $clock_nets]) && $round < 3} {
     incr round
     set nets [marker_nets $markers]
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    puts "ECO round $round: [llength $nets] nets routed again"
+    puts "ECO round $round: [llength $nets] nets near markers and [dict size $clock_nets] clock nets routed again"
+    set clock_nets {}
     detailed_route -output_drc $env(REPORTS)/eco_drc_$round.rpt -verbose 1
     set markers [read_route_markers $env(REPORTS)/eco_drc_$round.rpt]
     puts "ECO round $round: [llength $markers] markers left"

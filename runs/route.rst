@@ -126,3 +126,29 @@ view or GDS from it. M4 carries the macros' pins, so the markers are
 probably at the macro pin edges. The next step is to read their places in
 the router's DRC report and fix the cause, then rerun ``make route final``
 from ``build/route/1_global.odb``.
+
+route-48c
+---------
+
+The six markers of route-48b match the six places where two macros of a
+column abut. The lowest pin of each macro (``rd_out[0]``) lies 48 nm above
+its lower edge, and the macro below is one M4 obstruction over its whole
+area. The router treats that obstruction as wide metal, which needs 72 nm,
+so the access wire of that pin breaks the spacing rule at every abutment
+and no rip-up can clear it. The floorplan now stands the macros of each
+column 96 nm apart (commit 76586b6), which holds no row, and the router's
+leftovers go to a scripted ECO stage (``flow/route_eco.tcl``) that reroutes
+the nets at each marker.
+
+route-48c ran that floorplan on the frozen RTL (THREADS 8):
+
+::
+
+    TIMING func WNS -6.7 ps TNS -47.2 ps                (placement)
+    worst slack max -15.17, worst slack min 9.43         (after the tree)
+    [INFO RSZ-0032] Inserted 6748 hold buffers.
+    GLOBAL setup WNS -7.6 ps TNS -30.3 ps hold WNS 5.0 ps
+
+It was stopped in the first detailed-route iteration, because the bench
+had by then found an RTL fault (run full-1 below), and the fixed RTL had
+to be routed instead. Its global route was kept for the congestion map.
