@@ -141,14 +141,15 @@ include flow/backend.mk
 # SIGN-OFF
 # Everything from the checkout to GDS, then the whole signoff run and the project's own scripts on the
 # final views. A failing part doesn't stop the others, so one run shows every miss, and the target
-# fails if any part did.
+# fails if any part did. RECORD=1 writes the run's figures to runs/signoff.csv, which the record
+# check holds later runs to.
 .PHONY: signoff own-checks
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory congestion || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/full || status=1; \
+	$(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/full $(if $(RECORD),--record) || status=1; \
 	exit $$status
 
 own-checks: $(FINAL)/done.txt
