@@ -139,17 +139,17 @@ test-checks: $(BUILD)/place/4_placed.odb
 include flow/backend.mk
 
 # SIGN-OFF
-# Everything from the checkout to GDS, then the whole signoff run and the project's own scripts on the
-# final views. A failing part doesn't stop the others, so one run shows every miss, and the target
-# fails if any part did. RECORD=1 writes the run's figures to runs/signoff.csv, which the record
-# check holds later runs to.
+# Everything from the checkout to GDS, then the whole signoff run, with the views, reports and the
+# project's own scripts built beside it. A failing part doesn't stop the others, so one run shows
+# every miss, and the target fails if any part did. RECORD=1 writes the run's figures to
+# runs/signoff.csv, which the record check holds later runs to.
 .PHONY: signoff own-checks
-signoff: final
+signoff: $(FINAL)/rename_stage.gds
 	@status=0; \
-	$(MAKE) --no-print-directory congestion || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) -k --no-print-directory final congestion scan-shift own-checks > $(BUILD)/signoff_parts.log 2>&1 & parts=$$!; \
 	$(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/full $(if $(RECORD),--record) || status=1; \
+	wait $$parts || { status=1; tail -40 $(BUILD)/signoff_parts.log; }; \
+	grep -h "^PASS\|^FAIL\|^CUT\|^CHECK\|^XCHECK\|^SLVT\|^CONGESTION\|^TIMING\|^CLOCK" $(BUILD)/signoff_parts.log; \
 	exit $$status
 
 own-checks: $(FINAL)/done.txt

@@ -152,3 +152,45 @@ route-48c ran that floorplan on the frozen RTL (THREADS 8):
 It was stopped in the first detailed-route iteration, because the bench
 had by then found an RTL fault (run full-1 below), and the fixed RTL had
 to be routed instead. Its global route was kept for the congestion map.
+
+full-1
+------
+
+The bench's new check of held values failed on the frozen RTL, so the lane
+clock gate of the dispatch crossbar was fixed (commit 5e40123), and the
+whole flow was run again from synthesis with ``make signoff BUILD=build/rtl2
+THREADS=8``. Synthesis gave 58,677 cells.
+
+::
+
+    UTILIZATION 52.1% over the L (10182.8 um2 of cells, taps and macros in 19538.9 um2)
+    SLVT 190 of 59194 cells (0.3%), limit 35%
+    TIMING func WNS -6.4 ps TNS -82.1 ps
+    Percentage drop  : 2.09 %
+    [INFO RSZ-0032] Inserted 7666 hold buffers.
+    TIMING cts SS setup WNS 2.4 ps TNS 0.0 ps
+    TIMING cts SS hold WNS 20.2 ps TNS 0.0 ps
+    TIMING cts FF hold WNS 9.5 ps TNS 0.0 ps
+    CLOCK cts TT worst clock pin slew 30.5 ps at disp3_uop[20]_reg/CLK
+    CLOCK cts SS port registers 1673, worst offset from the mean 67.0 ps at u_input_buffer.entry_valid[4]_reg
+    GLOBAL before repair setup WNS -62.8 ps TNS -4953.8 ps hold WNS -2.4 ps
+    GLOBAL setup WNS -16.3 ps TNS -19.8 ps hold WNS 5.0 ps
+
+Global routing had no overflow (37% of the resources).
+
+Hold repair after the tree added 7,666 buffers, 13% of the cells. Of the
+endpoints that they serve, about 970 are the decode port registers of the
+input buffer (``entry_uop``, D and SI) and about 1,400 are scan inputs
+elsewhere, where consecutive flops of a chain sit on branches of different
+latency. This costs area and power but no timing. Stitching the chains by
+clock branch as well as by place would remove most of the scan share.
+
+Fourteen port registers (the input buffer's entry valids, its write
+pointer and ``dec_stall``) were 64 to 67 ps after the register mean at SS,
+over 5% of the period. They hang on two leaf buffers at the end of a long
+wire from one driver, with 118 ps of slew at the leaf inputs. Moving the
+leaves one level up put them at the mean but missed setup by 26 ps on the
+redirect paths into the entry valids, which use the late clock. Upsizing
+the driver and the two leaves to BUFx16f brings them to about 51 ps with
+setup and hold unchanged (placement estimate), so the routing ECO does
+that.
