@@ -42,11 +42,12 @@ $(BUILD)/route/1_route.odb: $(BUILD)/route/2_inputs.sha
 # ROUTING ECO
 # Late port-register branches and the markers that detailed routing leaves are repaired on the routed
 # database, then the block is filled.
+CLOCK_ECO ?= 1
 eco: $(BUILD)/route/2_eco.odb
 $(BUILD)/route/3_inputs.sha: $(BUILD)/route/1_route.odb flow/route_eco.tcl flow/markers.tcl $(SDC_FILES) $(FLOW_COMMON)
-	@$(STAMP) $@ $^ THREADS=$(THREADS)
+	@$(STAMP) $@ $^ THREADS=$(THREADS) CLOCK_ECO=$(CLOCK_ECO)
 $(BUILD)/route/2_eco.odb: $(BUILD)/route/3_inputs.sha
-	$(call openroad,flow/route_eco.tcl,$(BUILD)/route/2_eco.log,INPUT=$(BUILD)/route/1_route.odb SDC=constraints/func.sdc DRC=$(ROUTE_REPORTS)/route_drc.rpt REPORTS=$(ROUTE_REPORTS) OUTPUT=$@)
+	$(call openroad,flow/route_eco.tcl,$(BUILD)/route/2_eco.log,CLOCK_ECO=$(CLOCK_ECO) INPUT=$(BUILD)/route/1_route.odb SDC=constraints/func.sdc DRC=$(ROUTE_REPORTS)/route_drc.rpt REPORTS=$(ROUTE_REPORTS) OUTPUT=$@)
 
 # FINAL VIEWS
 FINAL = $(BUILD)/final

@@ -101,8 +101,10 @@ foreach name [dict keys $port_registers] {
 set swapped {}
 set clock_nets {}
 set stronger [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+# The incremental detailed route after these edits took over 40 minutes on the full block, so
+# CLOCK_ECO=0 leaves them out and only lists the late registers.
 dict for {name buffer} $buffers {
-    if {[[$buffer getMaster] getName] ne "BUFx12_ASAP7_75t_L"} continue
+    if {!$env(CLOCK_ECO) || [[$buffer getMaster] getName] ne "BUFx12_ASAP7_75t_L"} continue
     lappend swapped $buffer
 }
 
