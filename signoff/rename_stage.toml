@@ -21,6 +21,13 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram7_128x64"
 model = ["tb/fakeram7_128x64.sv"]
 
+# Bit 63 of each dispatched micro-op is specified as 0 and is tied low.
+[[allow]]
+what = "constant_output"
+names = ["disp0_uop[63]", "disp0_uop[127]", "disp0_uop[191]", "disp1_uop[63]", "disp1_uop[127]", "disp1_uop[191]",
+         "disp2_uop[63]", "disp2_uop[127]", "disp2_uop[191]", "disp3_uop[63]", "disp3_uop[127]", "disp3_uop[191]"]
+reason = "bit 63 of each 64-bit micro-op lane is 0 by the interface's micro-op format"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
