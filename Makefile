@@ -156,7 +156,7 @@ own-checks: $(FINAL)/done.txt
 	@status=0; \
 	scripts/xcheck.sh $(FINAL)/rename_stage.v $(BUILD)/xcheck_final || status=1; \
 	$(PYTHON_EXE) scripts/check_slvt.py $(FINAL)/rename_stage.v || status=1; \
-	env KIT=$(KIT) FLOORPLAN_DB=$(BUILD)/floorplan/2_scan.odb INPUT=$(FINAL)/rename_stage.odb \
+	env KIT=$(KIT) FLOORPLAN_DB=$(BUILD)/floorplan/2_scan.odb INPUT=$(FINAL)/rename_stage.odb DEF=$(FINAL)/rename_stage.def \
 		$(OPENROAD) scripts/check_floorplan.tcl > $(FINAL)/check_floorplan.log 2>&1 || { tail -30 $(FINAL)/check_floorplan.log; status=1; }; \
 	grep -h "^CHECK" $(FINAL)/check_floorplan.log; \
 	scripts/check_withdrawn.sh $(BUILD)/synth/rename_stage.v $(FINAL)/rename_stage.v $(FINAL)/rename_stage.def $(FINAL)/rename_stage.gds || status=1; \

@@ -132,12 +132,21 @@ foreach bterm [$block getBTerms] {
     if {$box ne "" && [lindex $box 4] in {M1 M8 M9}} { incr high_pins }
 }
 result [expr {$high_pins == 0}] "no signal pin on M1, M8 or M9 ($high_pins found)"
+# Routed wires are read from the DEF's NETS section, because the database's wires are encoded.
 set signal_high 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] { if {[[$shape getTechLayer] getName] in {M8 M9}} { incr signal_high } }
+if {[info exists env(DEF)]} {
+    set handle [open $env(DEF)]
+    set in_nets 0
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^NETS } $line]} { set in_nets 1 }
+        if {[regexp {^END NETS} $line]} { set in_nets 0 }
+        if {$in_nets && [regexp {(ROUTED|NEW) M[89] } $line]} { incr signal_high }
+    }
+    close $handle
+} else {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} { error "routed nets found: give the routed DEF as DEF" }
+    }
 }
 result [expr {$signal_high == 0}] "no signal wire on M8 or M9 ($signal_high found)"
 foreach net {VDD VSS} {
