@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Timing is setup at SS with 5%
-OCV and 35 ps uncertainty. Hold is with ideal clocks before the tree. Area is
+OCV and 35 ps uncertainty. Hold is with ideal clocks before the tree, at
+global route where marked, and signoff's worst at SS or FF for full-1. Area is
 standard cells, taps and macros.
 
 .. list-table::
@@ -88,3 +89,23 @@ standard cells, taps and macros.
      - 6 (M4 spacing), not cleared
      - not recorded
      - ``route.rst``
+   * - route-48c
+     - c3079e2, macros 96 nm apart
+     - detailed route, stopped in the first iteration
+     - -7.6 (GR)
+     - -30.3 (GR)
+     - 5.0 (GR)
+     - 0
+     - not reached
+     - not recorded
+     - ``route.rst``
+   * - full-1
+     - 5e40123
+     - whole signoff run (FAIL: setup, hold)
+     - -15.3
+     - -68.9
+     - -0.1 (FF)
+     - 0
+     - 0
+     - 10,928
+     - ``route.rst``, ``signoff.rst``
