@@ -150,7 +150,7 @@ if {[llength $swapped]} {
         if {$offset > $offset_limit} { puts [format "CLOCK ECO %s still %.1f ps after the mean" $name $offset] }
     }
 } else {
-    puts "CLOCK ECO no port register beyond $offset_limit ps"
+    puts "CLOCK ECO no clock buffer edited, [dict size $buffers] late-branch buffers found"
 }
 
 # MARKER REPAIR

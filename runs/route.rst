@@ -192,5 +192,8 @@ wire from one driver, with 118 ps of slew at the leaf inputs. Moving the
 leaves one level up put them at the mean but missed setup by 26 ps on the
 redirect paths into the entry valids, which use the late clock. Upsizing
 the driver and the two leaves to BUFx16f brings them to about 51 ps with
-setup and hold unchanged (placement estimate), so the routing ECO does
-that.
+setup and hold unchanged (placement estimate), so the routing ECO was
+written to do that. In full-1 its incremental detailed route reran the
+whole block and was stopped, and the ECO ran without the edits
+(``CLOCK_ECO=0``). signoff's clocks check passed on the final design
+without them (``signoff.rst``).

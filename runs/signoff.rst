@@ -25,8 +25,8 @@ and its incremental detailed route reran the whole block, still at 163
 markers after 40 minutes. It was stopped, and the ECO ran with
 ``CLOCK_ECO=0``, which leaves the edits out. The ECO then found no marker,
 filled the rows and found no antenna fault (ASAP7 has no antenna rules).
-Note that its closing line then reads "no port register beyond 55.0 ps"
-although it lists 14 such registers above it.
+Its closing line then read "no port register beyond 55.0 ps" although it
+listed 14 such registers above it; the line now names what was skipped.
 
 Verdict
 -------
