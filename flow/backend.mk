@@ -6,7 +6,7 @@ $(BUILD)/cts/1_inputs.sha: $(BUILD)/place/4_placed.odb flow/cts.tcl $(SDC_FILES)
 $(BUILD)/cts/1_cts.odb: $(BUILD)/cts/1_inputs.sha
 	$(call openroad,flow/cts.tcl,$(BUILD)/cts/1_cts.log,INPUT=$(BUILD)/place/4_placed.odb SDC=constraints/func.sdc OUTPUT=$@)
 
-$(CTS_REPORTS)/inputs.sha: $(BUILD)/cts/1_cts.odb flow/report_corner.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(CTS_REPORTS)/inputs.sha: $(BUILD)/cts/1_cts.odb flow/report_corner.tcl flow/port_registers.tcl $(SDC_FILES) $(FLOW_COMMON)
 	@$(STAMP) $@ $^ THREADS=$(THREADS)
 $(CTS_REPORTS)/done.txt: $(CTS_REPORTS)/inputs.sha
 	$(call openroad,flow/report_corner.tcl,$(CTS_REPORTS)/cts_SS.log,INPUT=$(BUILD)/cts/1_cts.odb CORNER=SS STAGE=cts SDC=constraints/func.sdc REPORTS=$(CTS_REPORTS))
@@ -42,9 +42,10 @@ $(BUILD)/route/1_route.odb: $(BUILD)/route/2_inputs.sha
 # ROUTING ECO
 # Late port-register branches and the markers that detailed routing leaves are repaired on the routed
 # database, then the block is filled.
-CLOCK_ECO ?= 1
+# The clock buffer edits of the ECO stay off until their routing is incremental (runs/signoff.rst).
+CLOCK_ECO ?= 0
 eco: $(BUILD)/route/2_eco.odb
-$(BUILD)/route/3_inputs.sha: $(BUILD)/route/1_route.odb flow/route_eco.tcl flow/markers.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(BUILD)/route/3_inputs.sha: $(BUILD)/route/1_route.odb flow/route_eco.tcl flow/markers.tcl flow/port_registers.tcl $(SDC_FILES) $(FLOW_COMMON)
 	@$(STAMP) $@ $^ THREADS=$(THREADS) CLOCK_ECO=$(CLOCK_ECO)
 $(BUILD)/route/2_eco.odb: $(BUILD)/route/3_inputs.sha
 	$(call openroad,flow/route_eco.tcl,$(BUILD)/route/2_eco.log,CLOCK_ECO=$(CLOCK_ECO) INPUT=$(BUILD)/route/1_route.odb SDC=constraints/func.sdc DRC=$(ROUTE_REPORTS)/route_drc.rpt REPORTS=$(ROUTE_REPORTS) OUTPUT=$@)
@@ -53,7 +54,7 @@ $(BUILD)/route/2_eco.odb: $(BUILD)/route/3_inputs.sha
 FINAL = $(BUILD)/final
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 final: $(FINAL)/done.txt
-$(FINAL)/inputs.sha: $(BUILD)/route/2_eco.odb flow/finish.tcl flow/timing_model.tcl flow/report_corner.tcl \
+$(FINAL)/inputs.sha: $(BUILD)/route/2_eco.odb flow/finish.tcl flow/timing_model.tcl flow/report_corner.tcl flow/port_registers.tcl \
 		scripts/stream_gds.py scripts/layout_image.py $(SDC_FILES) $(FLOW_COMMON)
 	@$(STAMP) $@ $^ THREADS=$(THREADS)
 $(FINAL)/rename_stage.odb: $(FINAL)/inputs.sha

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
 
 read_db $env(INPUT)
 set corner $env(CORNER)
@@ -75,18 +76,7 @@ out "CLOCK $stage $corner clock gates [llength $values], latency min [figure [tc
 out "CLOCK $stage $corner worst clock pin slew [figure $worst_slew] ps at $worst_slew_pin"
 
 # PORT REGISTERS
-# Registers that capture from an input port or launch to an output port, against the register mean.
-set port_registers {}
-foreach path_end [find_timing_paths -from [all_inputs] -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set cell [get_cells -of_objects [get_property $path_end endpoint]]
-    if {[string match SDFH* [get_property $cell ref_name]]} { dict set port_registers [get_full_name $cell] 1 }
-}
-foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 1] {
-    set start [get_property $path_end startpoint]
-    if {[get_property $start is_port]} continue
-    set cell [get_cells -of_objects $start]
-    if {[string match SDFH* [get_property $cell ref_name]]} { dict set port_registers [get_full_name $cell] 1 }
-}
+set port_registers [port_registers]
 set worst_offset 0.0
 set worst_register ""
 foreach name [dict keys $port_registers] {

@@ -151,7 +151,8 @@ route-48c ran that floorplan on the frozen RTL (THREADS 8):
 
 It was stopped in the first detailed-route iteration, because the bench
 had by then found an RTL fault (run full-1 below), and the fixed RTL had
-to be routed instead. Its global route was kept for the congestion map.
+to be routed instead. Its global route served to try the congestion map
+and the routing ECO's clock edits before full-1 reached them.
 
 full-1
 ------
@@ -180,7 +181,7 @@ Global routing had no overflow (37% of the resources).
 
 Hold repair after the tree added 7,666 buffers, 13% of the cells. Of the
 endpoints that they serve, about 970 are the decode port registers of the
-input buffer (``entry_uop``, D and SI) and about 1,400 are scan inputs
+input buffer (``entry_uop``, D and SI) and more than 1,300 are scan inputs
 elsewhere, where consecutive flops of a chain sit on branches of different
 latency. This costs area and power but no timing. Stitching the chains by
 clock branch as well as by place would remove most of the scan share.

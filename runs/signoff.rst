@@ -25,6 +25,9 @@ and its incremental detailed route reran the whole block, still at 163
 markers after 40 minutes. It was stopped, and the ECO ran with
 ``CLOCK_ECO=0``, which leaves the edits out. The ECO then found no marker,
 filled the rows and found no antenna fault (ASAP7 has no antenna rules).
+Its marker repair has therefore not yet met a real marker; it was tried
+only on a made-up report. ``CLOCK_ECO`` now defaults to 0, so a plain
+``make signoff`` repeats full-1's ECO.
 Its closing line then read "no port register beyond 55.0 ps" although it
 listed 14 such registers above it; the line now names what was skipped.
 

@@ -97,8 +97,8 @@ Open (also in `signoff/pending` once a whole run has named them):
   `br_release_valid` input. No post-route repair has run. Both stand in
   `signoff/pending`.
 - The routing ECO's clock buffer edits (upsizing the late branch of 14
-  port registers) are written but were left out with `CLOCK_ECO=0`,
-  because their incremental detailed route reran the whole block. signoff's
+  port registers) are written but off (`CLOCK_ECO=0` by default), because
+  their incremental detailed route reran the whole block. signoff's
   clocks check passes without them.
 - The structure fix (`[[allow]]` for bit 63 of each lane) and the fixed
   own checks have passed on their own, not yet within one `make signoff`.
