@@ -145,14 +145,15 @@ include flow/handoff.mk
 # Everything from the checkout to GDS, then the whole signoff run, with the views, reports, the
 # hand-off views and the project's own scripts built beside it. A failing part doesn't stop the others, so one run shows
 # every miss, and the target fails if any part did. RECORD=1 writes the run's figures to
-# runs/signoff.csv, which the record check holds later runs to.
+# runs/signoff.csv, which the record check holds later runs to. RELEASE=1 runs signoff with its release
+# bars, under which nothing may be open.
 .PHONY: signoff own-checks
 signoff: $(FINAL)/rename_stage.gds
 	@status=0; \
-	$(MAKE) -k --no-print-directory final congestion scan-shift own-checks handoff > $(BUILD)/signoff_parts.log 2>&1 & parts=$$!; \
-	$(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/full $(if $(RECORD),--record) || status=1; \
+	$(MAKE) -k --no-print-directory final congestion scan-shift own-checks handoff-figures > $(BUILD)/signoff_parts.log 2>&1 & parts=$$!; \
+	$(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/full $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	wait $$parts || { status=1; tail -40 $(BUILD)/signoff_parts.log; }; \
-	grep -h "^PASS\|^FAIL\|^CUT\|^CHECK\|^XCHECK\|^SLVT\|^CONGESTION\|^TIMING\|^CLOCK" $(BUILD)/signoff_parts.log; \
+	grep -h "^PASS\|^FAIL\|^CUT\|^CHECK\|^XCHECK\|^SLVT\|^CONGESTION\|^TIMING\|^CLOCK\|^VIEW" $(BUILD)/signoff_parts.log; \
 	exit $$status
 
 own-checks: $(FINAL)/done.txt

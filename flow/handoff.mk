@@ -19,8 +19,12 @@ UNTIMED_OUTPUTS = 'disp?_uop[63]' 'disp?_uop[127]' 'disp?_uop[191]'
 ARC_SETUP_PORTS = dec_uop[15] br_redirect_ckpt[0]
 ARC_OUTPUT_PORTS = disp0_uop[0]
 
-.PHONY: handoff
+.PHONY: handoff handoff-figures
 handoff: $(HANDOFF)/SHA256SUMS
+
+# The clock figures of doc/integration.rst (mean arrival, insertion delay, clk capacitance) from the views.
+handoff-figures: $(HANDOFF)/SHA256SUMS
+	$(PYTHON_EXE) scripts/view_figures.py --summary $(HANDOFF_WORK)/views.txt --handoff $(HANDOFF)
 
 # The parasitics are written by the session that writes the final database.
 $(FINAL)/rename_stage.spef: $(FINAL)/rename_stage.odb ;

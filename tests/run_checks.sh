@@ -25,6 +25,9 @@ expect_failure "layout_picture on a missing GDS" \
 expect_failure "layout_picture on tests/cases/other_top.cif, which has no rename_stage" \
     ${PYTHON_EXE:-python3} scripts/layout_picture.py tests/cases/other_top.cif "$scratch/other_top.png" \
     --tech "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/KLayout/asap7.lyt"
+expect_failure "view_figures on tests/cases/view_no_clk, whose views have no clk pin" \
+    ${PYTHON_EXE:-python3} scripts/view_figures.py --summary tests/cases/view_no_clk/views.txt \
+    --handoff tests/cases/view_no_clk
 
 env KIT="$build/kit/kit.tcl" INPUT="$build/place/4_placed.odb" OUTPUT="$scratch/broken.odb" \
     openroad -threads 1 -exit -no_splash tests/cases/break_floorplan.tcl > "$scratch/break.log" 2>&1 || {
