@@ -165,3 +165,12 @@ own-checks: $(FINAL)/done.txt
 	grep -h "^CHECK" $(FINAL)/check_floorplan.log; \
 	scripts/check_withdrawn.sh $(BUILD)/synth/rename_stage.v $(FINAL)/rename_stage.v $(FINAL)/rename_stage.def $(FINAL)/rename_stage.gds || status=1; \
 	exit $$status
+
+# PICTURES
+# The committed layout pictures, drawn from the final GDS by scripts/layout_picture.py: doc/layout.png is
+# the final stage's picture, doc/layout_small.png the README's small one.
+.PHONY: pictures
+pictures: $(FINAL)/done.txt
+	cp $(FINAL)/layout.png doc/layout.png
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL)/rename_stage.gds doc/layout_small.png --width 360 \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $$(tclsh scripts/kit_lefs.tcl $(KIT))

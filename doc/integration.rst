@@ -8,10 +8,11 @@ parasitics, constraints and Liberty views. The ports and their cycle-level
 behaviour are in ``interface.rst``, the checkpoint macros' words in
 ``memory_map.rst``.
 
-Figures are from run full-1. Those of the views come from ``make handoff``
-on its final stage, the others from its signoff run (``runs/signoff.rst``).
-They stand in one table at the end, which keeps a column for the closure
-run.
+Figures are from run rel-1, the release run named in the README. Those of
+the views come from ``make handoff`` on its final stage, the others from its
+signoff run. They stand in one table at the end, beside those of the
+earlier run full-1 (``runs/index.rst``). rel-1 reproduced run full-2's
+final database, so its figures are full-2's too.
 
 Views
 -----
@@ -183,10 +184,14 @@ Scan
 ----
 
 Full scan uses SDFH flops in eight chains, from ``scan_in[k]`` to
-``scan_out[k]``, all on the west edge. The chains were stitched by placement
-in eight horizontal stripes from the south edge up, chain 0 lowest, each
-running east and back west. An SDFH flop has only QN, so each flop inverts
-the data, and a chain inverts when its length is odd.
+``scan_out[k]``, all on the west edge. The chains are stitched first by
+placement, and again after the clock tree by clock arrival
+(``flow/clock_branches.tcl``): the flops are taken in 5 ps bins of arrival,
+latest first, and in each bin by a nearest-neighbour walk, and the order is
+cut into eight chains, chain 0 first. Each flop then shifts into one clocked
+no later than itself, which keeps hold repair off the scan inputs. An SDFH
+flop has only QN, so each flop inverts the data, and a chain inverts when
+its length is odd.
 
 =====  =====  ==============
 chain  flops  scan_out
@@ -204,8 +209,8 @@ chain  flops  scan_out
 ``scan_en`` at 1 selects SI on every flop and opens every clock gate
 (``ICG`` cells take it as their test enable). It must be 0 in functional
 mode, and ``shift_clk`` is 10 ns (100 MHz). The lengths are those of the
-stitching log, and ``make scan-shift`` flushed every chain of the final
-netlist in full-1.
+tree stage's stitching log, and ``make scan-shift`` flushed every chain of
+the final netlist in rel-1.
 
 Power
 -----
@@ -286,15 +291,18 @@ Estimates and limits
   at 1 instead and leave the gates' SE free. ``scan_en`` then has arcs into
   the clock gates. The ``shift`` SDC in the folder keeps the case on the port,
   as signoff reads it.
-- The block is not signed off. In full-1, setup at SS misses inside the
-  block, which no view shows. Hold at FF misses on the ``br_release_valid``
-  input against the budget's 0 ps, and the parent must hold that input
-  longer by at least the miss.
+- The block is signed off (rel-1), with hold inside it at FF only +4.8 ps
+  (``scan_in[6]`` to a scan flop's SI). The views carry the block's port
+  arcs, not its inner paths. Flat timing of a parent, with its own clock
+  edge at ``clk`` and both levels' parasitics, can read hold inside a
+  block a few ps worse than the block's own run, so the parent's flat run
+  must check the block's hold paths at FF and not rely on the views
+  alone.
 
 Checks on the views
 -------------------
 
-``make handoff`` runs these on full-1's final stage:
+``make handoff`` runs these on the final stage:
 
 - ``scripts/check_views.py``: the LEF pins, both netlists' ports, the six
   Liberty views' pins and the port table of ``interface.rst`` agree in name,
@@ -324,16 +332,19 @@ setup arc 20 ps off, a missing clock-to-output arc and a bus one bit short.
 Not run on the views: no parent floorplan, placement or routing used the
 abstract, and no parent was timed through the views against its own flat
 timing. The TT, FF and ``shift`` views and all hold arcs were not compared
-with flat timing. The GDS and the plain netlist are full-1's final-stage
+with flat timing. The GDS and the database are the final stage's
 files byte for byte, and were not checked again here. The supply netlist was
 neither simulated nor compared by LVS.
 
 Figures
 -------
 
-One row for each figure that the parent uses. The closure run's column is
-filled from its ``make handoff`` summary and its signoff report, and the
-text above refers to this table for every figure that a run changes.
+One row for each figure that the parent uses. The rel-1 column comes from
+its signoff report and from ``make handoff-figures``
+(``scripts/view_figures.py``), which reads the views' summary and the
+``func`` Liberty views; the text above refers to this table for every
+figure that a run changes. rel-1 reproduced full-2's final database, so the
+column holds for both.
 
 .. list-table::
    :header-rows: 1
@@ -341,31 +352,31 @@ text above refers to this table for every figure that a run changes.
 
    * - figure
      - full-1
-     - full-2
+     - rel-1 (equal to full-2)
    * - setup WNS at SS, signoff
      - -15.3 ps
-     - +15.5 ps (run full-2)
+     - +15.5 ps
    * - hold WNS at FF, signoff
      - -0.1 ps
-     - +4.8 ps (run full-2)
+     - +4.8 ps
    * - mean register arrival behind BUFx2, SS / TT / FF
      - 332.4 / 240.9 / 189.5 ps
-     - not measured on full-2
+     - 329.8 / 239.8 / 189.2 ps
    * - mean register arrival with a sharp edge, SS / TT / FF
      - 268.7 / 204.0 / 166.9 ps
-     - not measured on full-2
+     - 266.7 / 203.4 / 167.0 ps
    * - insertion delay in the views, min to max, SS
      - 241.7 to 348.3 ps
-     - not measured on full-2
+     - 245.5 to 354.2 ps
    * - insertion delay in the views, min to max, TT
      - 182.6 to 270.9 ps
-     - not measured on full-2
+     - 185.1 to 283.8 ps
    * - insertion delay in the views, min to max, FF
      - 148.3 to 226.7 ps
-     - not measured on full-2
+     - 150.1 to 243.7 ps
    * - ``clk`` pin capacitance at SS
      - 14.3 fF
-     - not measured on full-2
+     - 14.2 fF
    * - setup arc of ``dec_uop[15]`` at SS, rise, view / flat
      - -126.27 / -126.27 ps
      - -135.07 / -135.07 ps

@@ -78,3 +78,9 @@ full-1 for the instance names and the tied address bit. The testbench
 ports. Its nine runs passed in ``signoff run signoff/rename_stage.toml
 --only bench`` on that commit, with all 64 checkpoints restored and compared
 with the reference model.
+
+The release run rel-1 confirmed it on the released design: its signoff
+bench check passed with all 64 checkpoints restored
+(``bench_restored_checkpoints`` = 64), and in its final netlist the eight
+instances bear the names above and the top bit of each macro's
+``addr_in`` is driven by a ``TIELOx1_ASAP7_75t_L`` cell.

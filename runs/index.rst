@@ -169,3 +169,13 @@ standard cells, taps and macros.
      - 0
      - 10,635
      - ``closure.rst``
+   * - rel-1
+     - 5e40123
+     - release run from a fresh clone: SIGNOFF PASS, release bars pass
+     - +15.5
+     - 0.0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 10,635
+     - ``release.rst``

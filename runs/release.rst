@@ -1,0 +1,121 @@
+Release run rel-1
+=================
+
+Run rel-1 is the release run of release 1.0. It was made as a new user
+would make it: a fresh ``git clone`` of the repository, ``build`` linked to
+an empty folder, and then
+
+::
+
+    make signoff THREADS=8 RECORD=1          # at commit 9a0de17
+    make signoff THREADS=8 RELEASE=1         # at commit bdb877b, same clone and build
+
+The first command built every stage from an empty folder, from synthesis
+to the hand-off views, and ran the whole signoff run. It took 3 h 22 min.
+The second, after ``git pull`` to commit bdb877b, changed only the
+Makefile's signoff recipe (the ``RELEASE`` switch and the views' clock
+figures), which is an input of no stage. Every stage stamp matched, so it
+rebuilt nothing and ran signoff again with its release bars, under which
+nothing may be open, and with the record check against ``runs/signoff.csv``.
+
+Stages
+------
+
+=================  =========  ==========================================
+stage              ended      figures
+=================  =========  ==========================================
+synthesis          10:41      58,669 cells (signoff's count)
+placement          10:57      WNS -6.4 ps at SS, 52.1% over the L
+clock tree         11:10      setup +2.4 ps, hold +17.7 ps (SS), +4.9 ps (FF)
+global route       11:29      -77.5 ps before repair, -2.5 ps after, hold
+                              +8.0 ps, no overflow
+detailed route     13:17      1 h 44 min on 8 threads, 22 GB peak
+routing ECO        13:30      30 threshold swaps, 0 markers after
+final, GDS         13:32      62,637 cells, 54.4% over the L
+signoff, views     14:00      SIGNOFF PASS; hand-off checks pass
+=================  =========  ==========================================
+
+Detailed routing, marker counts after each pass::
+
+    Number of violations = 24447. 5709. 4897. 274. 11. 0.
+    ROUTE 0 violations after detailed routing
+
+The ECO's log (``route/2_eco.log`` and the plan's ``route/reports/eco_swaps.txt``)::
+
+    ECO routed setup SS -11.3 ps TNS -53.1 ps, hold SS 5.9 ps, hold FF 0.3 ps
+    ECO 20 clock buffers swapped to SLVT for port registers
+    ECO after clock swaps setup SS 13.9 ps TNS 0.0 ps, hold SS 5.9 ps, hold FF -0.6 ps
+    ECO 30 swaps applied
+    ECO 0 markers after routing
+    ROUTE 0 violations after repair
+
+Reproduction of full-2
+----------------------
+
+full-2 (``closure.rst``) reached SIGNOFF PASS with its ECO stage resumed
+three times. rel-1 ran each stage once, and its files were compared with
+full-2's:
+
+- The synthesized netlist, the placed and clock-tree databases, the final
+  netlist and the final DEF are equal byte for byte.
+- The GDS has the same 12,039,863 records. The only ones that differ are
+  BGNLIB and the 136 BGNSTR records, which hold the dates of writing.
+- Every report of the final stage (SS, TT and FF timing and skew) and of
+  the ECO (swaps, slew rounds, markers) is equal. The two ECO SPEF files
+  differ only in their header's date.
+
+The figures of rel-1 are therefore those of full-2, and the README gives
+them for both.
+
+Verdict
+-------
+
+The first command's signoff run::
+
+    SIGNOFF PASS rename_stage: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release run (``--release``; its report.json has ``"release": true``
+and nothing under ``not_run``)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rename_stage: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The same ``make signoff`` printed the views' clock figures
+(``make handoff-figures``)::
+
+    VIEW SS mean arrival 329.8 ps behind BUFx2, 266.7 ps with a sharp edge; insertion 245.5 to 354.2 ps (rise); clk 14.2 fF
+    VIEW TT mean arrival 239.8 ps behind BUFx2, 203.4 ps with a sharp edge; insertion 185.1 to 283.8 ps (rise); clk 14.4 fF
+    VIEW FF mean arrival 189.2 ps behind BUFx2, 167.0 ps with a sharp edge; insertion 150.1 to 243.7 ps (rise); clk 14.7 fF
+
+The project's own scripts, in the first command's ``make signoff``::
+
+    PASS scan shift of build/scan_shift/placed.v
+    PASS scan shift of build/final/rename_stage.v
+    FAIL scan shift of build/scan_shift/cut/cut_rename_stage.v      (the cut chain, as it must)
+    XCHECK PASS
+    PASS SLVT share 1.6% of 62637 cells (limit 35%): L 61623, R 2, SL 1012
+    CHECK PASS floorplan
+    PASS build/final/rename_stage.gds                                (withdrawn shape absent)
+    PASS views: LEF, netlists, Liberty views and doc/interface.rst agree, and every pin is on its side
+    PASS arcs: 6 figures of build/handoff/rename_stage_func_SS.lib within 3 ps of flat timing
+
+Signoff's figures
+-----------------
+
+==========================  ==============================================
+check                       rel-1
+==========================  ==============================================
+setup, func                 +15.5 ps (SS), +180.9 ps (TT), +258.8 ps (FF)
+hold, func and shift        +17.6 ps (SS), +8.5 ps (TT), +4.8 ps (FF)
+port skew, core_clk         55.7 ps (SS), 56.8 ps (TT), 58.6 ps (FF),
+                            at most 62.5 ps
+clock-pin slew at TT        37.7 ps, at most 60 ps
+static IR drop              VDD 2.17% (15.2 mV), VSS 2.08% (14.5 mV)
+power on the workload       50.0 mW at TT, 30.3 mW of it in the macros
+DRC                         0 judged markers on 58 of 289 windows; 40,480
+                            markers in 16 stock-class rules not judged
+==========================  ==============================================
+
+The worst setup path at SS runs from ``dispatch_cluster[1]_reg`` to
+``alloc_preference[6]_reg``; the worst hold path at every corner from
+``scan_in[6]`` to ``alloc_payload[68]_reg/SI``.

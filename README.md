@@ -1,5 +1,15 @@
 # Damask-REN
 
+<a href="doc/layout.png"><img src="doc/layout_small.png" alt="Final layout of rename_stage" width="360"></a>
+
+**Release 1.0.** The design and flow of commit bdb877b are signed off:
+run rel-1, a `make signoff` from a fresh clone in an empty build folder,
+ends in SIGNOFF PASS, and `signoff run signoff/rename_stage.toml --release`
+on its build passes with nothing open (29 checks passed). Later commits
+change only documents, the committed pictures and the Makefile's `pictures`
+target, which are inputs of no stage. The record of the run is
+[runs/release.rst](runs/release.rst).
+
 Damask-REN (`rename_stage`) is the six-wide rename and cluster-steering stage
 of the server core. It renames up to six micro-ops a cycle from decode onto
 four clusters of physical registers, steers each micro-op to its producer's
@@ -9,68 +19,62 @@ macros, and a redirect restores the map and free lists from them. The block
 is one flat level on ASAP7 at 800 MHz in an L-shaped outline, so its timing
 is already flat.
 
-![Final layout](doc/layout.png)
-
-The picture (drawn from the GDS of run full-2 by `scripts/layout_picture.py`)
-shows the L: the eight checkpoint macros in two columns, map banks on the
-west edge and free vectors against the notch, the placed cells, the M8 and
-M9 supply straps and the empty notch in the northeast. The placed units of
-run full-1 are in [doc/placed_units.png](doc/placed_units.png).
-
-The block is **signed off**: the whole `signoff run` of run full-2 ends in
-SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and
-record not applicable), in `func` and `shift` at SS, TT and FF, with the
-project's own scripts passing in the same `make signoff`. Release 1.0 is
-not yet declared (see Open).
+The picture (drawn from the GDS of run rel-1 by `make pictures`, with
+`scripts/layout_picture.py`) shows the L: the eight checkpoint macros in two
+columns, map banks on the west edge and free vectors against the notch, the
+placed cells, the M8 and M9 supply straps and the empty notch in the
+northeast. The placed units of run full-1 are in
+[doc/placed_units.png](doc/placed_units.png).
 
 ## Targets and measured results
 
-Figures of run full-2 come from `make signoff BUILD=build/full2 THREADS=8
-RECORD=1`, started in an empty build folder at commit 7324be8 (RTL
-5e40123). The stages rerun on content, and the run was resumed three times
-at the routing ECO, whose script changed while and after detailed routing
-ran: to stream the RVT cells, to let a scan flop take a hold swap, and to
-apply the swaps in a session of their own, because extraction in the
-choosing session dropped the router's patches (runs/closure.rst). The figures after routing come from commit 581fb29; every
-stage before the ECO has the same inputs there as at 7324be8. Later
-commits merge the L-die option (rectangle by default, so the floorplan
-stage's inputs differ in content) and move the ECO's RVT library list into
-`flow/rvt_libs.tcl` unchanged; no run has been made on them.
+Figures come from run rel-1: `make signoff THREADS=8 RECORD=1` in a fresh
+clone of commit 9a0de17 with an empty build folder (3 h 22 min), then
+`make signoff THREADS=8 RELEASE=1` in the same clone at commit bdb877b,
+which rebuilt no stage and ran signoff with its release bars. rel-1
+reproduced run full-2 (runs/closure.rst) file for file: its netlists, DEF,
+placed and clock-tree databases and every final report are equal to
+full-2's, and its GDS differs only in the dates of writing
+(runs/release.rst). The bench figures come from signoff's bench check,
+which runs the bench of commit 618d351 unchanged since.
 
-| target | requirement | measured | run, commit |
+| target | requirement | measured | run |
 |---|---|---|---|
-| throughput | 6 micro-ops a cycle | 6.000 | bench workload, 618d351 |
-| decode to dispatch latency | at most 5 cycles | 4 (5 for split groups) | bench, 618d351 |
-| redirect to first renamed group | at most 4 cycles | 4, all 64 checkpoints restored | bench restore, 618d351 |
-| bench, coverage, mutants | signoff bars | pass, two equivalent survivors | full-2 |
-| cells | about 50,000 (planned 58,669, doc/specification.rst) | 58,677 synthesized, 59,194 placed, 62,637 in the final database | full-2 |
-| starting utilization over the L | 52% | 52.1% after placement | full-2 |
-| core clock at SS with OCV | 1.25 ns | WNS -6.4 ps after placement, +2.4 ps after the tree, -2.5 ps at global route (-77.5 before repair), -11.3 ps routed and extracted, +13.9 ps after the ECO | full-2 |
-| hold after the tree | met at SS and FF | +17.7 ps at SS, +4.9 ps at FF | full-2 |
-| hold buffers | fewer than 2,000 | 2,086 after the tree and 26 at global route (7,666 in full-1), by cause in runs/closure.rst | full-2 |
-| clock pin slew at TT | at most 60 ps | 30.5 ps after the tree | full-2 |
-| port registers against the register mean | within 5% of the period | 78.7 ps at SS after the tree (flow estimate); 97 over 50 ps routed, brought inside by 20 clock-buffer swaps in the ECO | full-2 |
-| global route | no overflow | 0 overflow (M2 58.9%, M3 58.3%) | full-2 |
-| static IR drop, flow estimate | within 3% | 2.09% (vectorless) | full-2 |
-| detailed routing | no violations | 0 markers (24,447 after the first pass), 1 h 51 min | full-2 |
-| setup, signoff | met at every corner, both modes | +15.5 ps at SS, +180.9 ps at TT, +258.8 ps at FF (func); shift +7.3 ns | full-2 |
-| hold, signoff | met at every corner, both modes | +4.8 ps at FF, +8.5 ps at TT, +17.6 ps at SS (func and shift) | full-2 |
-| DRC, LVS, routing | signoff | pass, 0 violations (40,480 stock-class markers not judged; ASAP7 has no antenna rules) | full-2 |
-| clocks, electrical | signoff | pass; port skew 58.6 ps, clock-pin slew 37.7 ps, no slew or capacitance over the limits | full-2 |
-| static IR drop, signoff | within 3% | 2.17% (15.2 mV) on the workload | full-2 |
-| power on the workload | reported | 50.0 mW, 30.3 mW of it in the macros | full-2 |
-| die area | at most 26,754 um2 | 26,754 um2 (163.512 x 163.620 um) | full-2 |
-| utilization over the L, final | reported | 54.4% (cells, taps, macros) | full-2 |
-| SLVT share, final | at most 35% | 1.6% of 62,637 cells (SLVT 1,012, RVT 2) | full-2 |
-| scan shift | every chain | pass on the placed and final netlists; fails on a cut chain | full-2 |
-| four-state run, final netlist | no unknown control output | pass | full-2 |
-| withdrawn shape absent | none in netlist, DEF, GDS | none | full-2 |
-| hand-off views | checks pass | LEF, netlist and Liberty pins agree; Liberty arcs within 1.3 ps of flat timing at SS | full-2 |
+| throughput | 6 micro-ops a cycle | 6.000 | rel-1 (bench workload) |
+| decode to dispatch latency | at most 5 cycles | 4 (5 for split groups) | rel-1 (bench) |
+| redirect to first renamed group | at most 4 cycles | 4, all 64 checkpoints restored | rel-1 (bench restore) |
+| bench, coverage, mutants | signoff bars | pass, two equivalent survivors | rel-1 |
+| cells | about 50,000 (planned 58,669, doc/specification.rst) | 58,677 synthesized, 59,194 placed, 62,637 in the final database | rel-1 |
+| starting utilization over the L | 52% | 52.1% after placement | rel-1 |
+| core clock at SS with OCV | 1.25 ns | WNS -6.4 ps after placement, +2.4 ps after the tree, -2.5 ps at global route (-77.5 before repair), -11.3 ps routed and extracted, +13.9 ps after the ECO | rel-1 |
+| hold after the tree | met at SS and FF | +17.7 ps at SS, +4.9 ps at FF | rel-1 |
+| hold buffers | fewer than 2,000 | 2,086 after the tree and 26 at global route (7,666 in full-1), by cause in runs/closure.rst | rel-1 |
+| clock pin slew at TT | at most 60 ps | 30.5 ps after the tree | rel-1 |
+| port registers against the register mean | within 5% of the period | 78.7 ps at SS after the tree (flow estimate); 97 over 50 ps routed, brought inside by 20 clock-buffer swaps in the ECO | rel-1 |
+| global route | no overflow | 0 overflow (M2 58.9%, M3 58.3%) | rel-1 |
+| static IR drop, flow estimate | within 3% | 2.09% (vectorless) | rel-1 |
+| detailed routing | no violations | 0 markers (24,447 after the first pass), 1 h 44 min | rel-1 |
+| setup, signoff | met at every corner, both modes | +15.5 ps at SS, +180.9 ps at TT, +258.8 ps at FF (func); shift +7.3 ns | rel-1 |
+| hold, signoff | met at every corner, both modes | +4.8 ps at FF, +8.5 ps at TT, +17.6 ps at SS (func and shift) | rel-1 |
+| DRC, LVS, routing | signoff | pass, 0 violations (40,480 stock-class markers not judged; ASAP7 has no antenna rules) | rel-1 |
+| clocks, electrical | signoff | pass; port skew 58.6 ps (limit 62.5), clock-pin slew 37.7 ps, no slew or capacitance over the limits | rel-1 |
+| static IR drop, signoff | within 3% | 2.17% (15.2 mV) on the workload | rel-1 |
+| power on the workload | reported | 50.0 mW, 30.3 mW of it in the macros | rel-1 |
+| die area | at most 26,754 um2 | 26,754 um2 (163.512 x 163.620 um) | rel-1 |
+| utilization over the L, final | reported | 54.4% (cells, taps, macros) | rel-1 |
+| SLVT share, final | at most 35% | 1.6% of 62,637 cells (SLVT 1,012, RVT 2) | rel-1 |
+| scan shift | every chain | pass on the placed and final netlists; fails on a cut chain | rel-1 |
+| four-state run, final netlist | no unknown control output | pass | rel-1 |
+| withdrawn shape absent | none in netlist, DEF, GDS | none | rel-1 |
+| hand-off views | checks pass | LEF, netlist and Liberty pins agree; Liberty arcs within 1.3 ps of flat timing at SS | rel-1 |
+| release bars | `signoff run --release`, nothing open | SIGNOFF PASS, 29 checks passed, signoff/pending empty | rel-1 |
 
-Run records are in [runs/](runs/index.rst): the closure studies in
+Run records are in [runs/](runs/index.rst): the release run in
+[runs/release.rst](runs/release.rst), the closure studies in
 [runs/closure.rst](runs/closure.rst) and the L-die trial in
-[runs/ltrial.rst](runs/ltrial.rst). The congestion map of full-2's global
-route, drawn by `make congestion`, is [runs/congestion.png](runs/congestion.png):
+[runs/ltrial.rst](runs/ltrial.rst). The congestion map of rel-1's global
+route (equal to full-2's), drawn by `make congestion`, is
+[runs/congestion.png](runs/congestion.png):
 route-guide demand over tracks on the worst layer, averaged over 2.3 um
 tiles, from white through yellow and orange to red at 100%.
 
@@ -96,16 +100,13 @@ Closed:
   footprint on extracted parasitics (runs/closure.rst).
 - Hold buffers cut from 7,666 to 2,112 by restitching the scan chains and
   by the kit's delay cells.
-- Hand-off views (`make handoff`, [integration](doc/integration.rst)).
+- Hand-off views (`make handoff`, [integration](doc/integration.rst)),
+  built and checked in rel-1.
+- **Release 1.0**: a new user's `make signoff` from a fresh clone reached
+  SIGNOFF PASS in one pass of every stage (rel-1), reproduced full-2 file
+  for file, and `signoff run --release` passes with nothing open.
 
 Open:
-- **Single clean run.** full-2 started empty and ran every stage before the
-  routing ECO once, but the ECO stage was resumed three times as its script
-  was fixed. A `make signoff` from a clean checkout at the final commit has
-  not been made; the L-die option (default rectangle) was merged after
-  full-2, so the floorplan stage's inputs differ in content from the run's.
-- **Release 1.0** (`signoff run --release`, a new user's `make signoff`) is
-  not declared.
 - **Parasitic estimate.** The estimate before routing is not within 10 ps of
   the routed figure on every path: long nets driven by x1 cells read up to
   116 ps faster than extracted, and no uniform correction fits
@@ -113,7 +114,10 @@ Open:
 - **Post-route sizing and buffering.** An incremental route of edited nets
   ran the router's whole first pass and over a million markers, so the ECO
   only swaps threshold voltages at fixed footprint. Hold at FF ends at
-  +4.8 ps in signoff, under the 5 ps margin the flow aims for.
+  +4.8 ps in signoff, under the 5 ps margin the flow aims for. Flat timing
+  of a parent can read hold inside a block a few ps worse than the block
+  alone, so the parent's flat run must check the block's hold paths at FF
+  (doc/integration.rst).
 - **Hold buffers.** 2,112 in all, just over the aim of 2,000; 1,150 of
   them serve the macros' 50 ps hold.
 - **Port registers after the tree.** The flow's estimate puts one register
@@ -134,11 +138,12 @@ outside the checkout.
 |---|---|
 | `make ci` | the test command: signoff's function checks, the flow through scan stitching with its checks, signoff's early run, the four-state run |
 | `make place` | the flow through detailed placement and its reports |
-| `make signoff` | everything to GDS, then the whole signoff run, with the timing views, reports, congestion map, scan shift and the project's own scripts built beside it (`RECORD=1` writes `runs/signoff.csv`) |
+| `make signoff` | everything to GDS, then the whole signoff run, with the timing views, reports, congestion map, scan shift, hand-off views and the project's own scripts built beside it (`RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` applies signoff's release bars) |
 | `make route eco final` | detailed routing, the routing ECO (threshold swaps for setup, slew, hold and the port registers' clocks; leftover markers; fill) and the final views |
 | `make congestion` | the congestion map of the global route |
 | `make power-sources` | signoff's IR feed points, from the placed design's microbump model |
 | `make test-checks` | the project's own checks on bad inputs |
+| `make pictures` | redraws the committed layout pictures `doc/layout.png` and `doc/layout_small.png` from the final GDS |
 | `make handoff` | the views for core integration in `$(BUILD)/handoff` with their checksums, after the checks of the views ([integration](doc/integration.rst)) |
 
 Every stage reruns when the content of its inputs changes, not their dates.
