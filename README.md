@@ -35,8 +35,9 @@ which rebuilt no stage and ran signoff with its release bars. rel-1
 reproduced run full-2 (runs/closure.rst) file for file: its netlists, DEF,
 placed and clock-tree databases and every final report are equal to
 full-2's, and its GDS differs only in the dates of writing
-(runs/release.rst). The bench figures come from signoff's bench check,
-which runs the bench of commit 618d351 unchanged since.
+(runs/release.rst). The bench figures come from signoff's bench check in
+rel-1, which runs the bench files (unchanged since commit 618d351) on the
+released RTL.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -126,6 +127,10 @@ Open:
   report, signoff's clocks check passes).
 - **L-shaped die.** Carried through global route in a trial
   (runs/ltrial.rst) but not routed; the hand-off abstract carries the L.
+- **Views in a parent.** No parent floorplan, placement, routing or flat
+  timing has used the hand-off views. Of the Liberty views, only three
+  setup and clock-to-output arcs of the SS `func` view were compared with
+  flat timing (doc/integration.rst).
 
 ## Building and testing
 
