@@ -128,9 +128,9 @@ Open:
 - **L-shaped die.** Carried through global route in a trial
   (runs/ltrial.rst) but not routed; the hand-off abstract carries the L.
 - **Views in a parent.** No parent floorplan, placement, routing or flat
-  timing has used the hand-off views. Of the Liberty views, only three
-  setup and clock-to-output arcs of the SS `func` view were compared with
-  flat timing (doc/integration.rst).
+  timing has used the hand-off views. Of the Liberty views, only the SS
+  `func` view's setup arcs of two inputs and clock-to-output arc of one
+  output were compared with flat timing (doc/integration.rst).
 
 ## Building and testing
 
