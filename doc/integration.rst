@@ -188,8 +188,10 @@ Full scan uses SDFH flops in eight chains, from ``scan_in[k]`` to
 placement, and again after the clock tree by clock arrival
 (``flow/clock_branches.tcl``): the flops are taken in 5 ps bins of arrival,
 latest first, and in each bin by a nearest-neighbour walk, and the order is
-cut into eight chains, chain 0 first. Each flop then shifts into one clocked
-no later than itself, which keeps hold repair off the scan inputs. An SDFH
+cut into eight chains, chain 0 first. In a trial tree on full-1's placement
+(cts-2a, ``runs/closure.rst``) no shift pair then captured more than 4.8 ps
+after it launched (99.2 ps before), and the hold buffers on scan inputs fell
+from 2,823 to 1,287. An SDFH
 flop has only QN, so each flop inverts the data, and a chain inverts when
 its length is odd.
 
