@@ -35,6 +35,24 @@ final, GDS         13:32      62,637 cells, 54.4% over the L
 signoff, views     14:00      SIGNOFF PASS; hand-off checks pass
 =================  =========  ==========================================
 
+``make signoff`` builds no report of the stages before routing, so the
+placement and clock-tree figures above come from ``make place cts
+THREADS=8``, run on rel-1's build after the release run (at commit
+4018c14, whose stage inputs are the release's). Its summary lines::
+
+    UTILIZATION 52.1% over the L (10182.8 um2 of cells, taps and macros in 19538.9 um2)
+    SLVT 190 of 59194 cells (0.3%), limit 35%
+    TIMING func WNS -6.4 ps TNS -82.1 ps
+    Worstcase IR drop: 1.46e-02 V                  (2.09% of 0.70 V, vectorless)
+    TIMING cts SS setup WNS 2.4 ps TNS 0.0 ps
+    TIMING cts SS hold WNS 17.7 ps TNS 0.0 ps
+    TIMING cts FF hold WNS 4.9 ps TNS 0.0 ps
+    CLOCK cts TT worst clock pin slew 30.5 ps at disp3_uop[20]_reg/CLK
+    CLOCK cts SS port registers 1672, worst offset from the mean 78.7 ps at u_input_buffer.read_pointer_reg
+
+The hold buffers are counted in the stages' own logs: 2,086 after the tree
+(``cts/1_cts.log``) and 26 at global route (``route/1_global.log``).
+
 Detailed routing, marker counts after each pass::
 
     Number of violations = 24447. 5709. 4897. 274. 11. 0.
@@ -63,6 +81,9 @@ full-2's:
 - Every report of the final stage (SS, TT and FF timing and skew) and of
   the ECO (swaps, slew rounds, markers) is equal. The two ECO SPEF files
   differ only in their header's date.
+- The reports of placement and of the tree, made afterwards, equal
+  full-2's but for file paths, a global-route runtime line, and two outline
+  checks that the floorplan check has gained since full-2 (both pass).
 
 The figures of rel-1 are therefore those of full-2, and the README gives
 them for both.

@@ -35,7 +35,10 @@ which rebuilt no stage and ran signoff with its release bars. rel-1
 reproduced run full-2 (runs/closure.rst) file for file: its netlists, DEF,
 placed and clock-tree databases and every final report are equal to
 full-2's, and its GDS differs only in the dates of writing
-(runs/release.rst). The bench figures come from signoff's bench check in
+(runs/release.rst). The figures after placement and after the tree come
+from `make place cts` on rel-1's build, run after the release run, since
+`make signoff` builds no report of those stages. The bench figures come
+from signoff's bench check in
 rel-1, which runs the bench files (unchanged since commit 618d351) on the
 released RTL.
 
