@@ -86,30 +86,32 @@ foreach {name value} [list notch_x0 [dbu $notch_x0] notch_y0 [dbu $notch_y0] not
 }
 
 # NOTCH
-# In the rectangle, rows above the notch's lower edge are shortened to end at its west edge, and a hard
-# blockage covers the notch. For the L, initialize_floorplan makes no rows there and covers the notch
-# itself with a placement blockage and obstructions on every layer.
+# Rows that reach the notch end at its west edge. So does the row below its lower edge, because the
+# rail on that edge and the rail pins of that row's cells lie half their width (9 nm) over it, and
+# nothing of the block may enter the notch. For the L, initialize_floorplan makes no rows in the notch
+# and covers it with a placement blockage and obstructions on every layer.
+set notch_row_y [dbu [expr {$notch_y0 - $row_height}]]
+foreach row [$block getRows] {
+    set origin [$row getOrigin]
+    if {[lindex $origin 1] < $notch_row_y || [[$row getBBox] xMax] <= [dbu $notch_x0]} continue
+    set name [$row getName]
+    set row_site [$row getSite]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set sites [expr {([dbu $notch_x0] - [lindex $origin 0]) / $spacing}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $row_site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $spacing
+}
 if {$floorplan_shape eq "rectangle"} {
-    foreach row [$block getRows] {
-        set origin [$row getOrigin]
-        if {[lindex $origin 1] < [dbu $notch_y0]} continue
-        set name [$row getName]
-        set row_site [$row getSite]
-        set orient [$row getOrient]
-        set spacing [$row getSpacing]
-        set sites [expr {([dbu $notch_x0] - [lindex $origin 0]) / $spacing}]
-        odb::dbRow_destroy $row
-        odb::dbRow_create $block $name $row_site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites $spacing
-    }
     create_blockage -region [list $notch_x0 $notch_y0 $die_width $die_height]
 }
 
-# The routing blockages stand one row clear of the notch edges, so that the supply rails along those
-# edges keep their vias. The L needs them too, because its pins and grid are made while the die is the
-# bounding rectangle, and setting the die outline replaces the obstructions that initialize_floorplan made.
+# The routing blockages cover the notch from its edges. The L needs them too, because its pins and
+# grid are made while the die is the bounding rectangle, and setting the die outline replaces the
+# obstructions that initialize_floorplan made.
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
-        [dbu [expr {$notch_x0 + $notch_clearance}]] [dbu [expr {$notch_y0 + $notch_clearance}]] [dbu $die_width] [dbu $die_height]
+        [dbu $notch_x0] [dbu $notch_y0] [dbu $die_width] [dbu $die_height]
 }
 
 # MACROS

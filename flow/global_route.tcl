@@ -29,20 +29,27 @@ global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $env(REPORTS)/congestion.rpt
 
 # TIMING ON GLOBAL-ROUTE PARASITICS
+# The port budgets count from the mean register arrival, which the routed clock nets move, so the
+# constraints are read again on these parasitics. Read before them, scan_in[6] showed 8 ps more hold
+# slack than it had.
 estimate_parasitics -global_routing
+read_sdc $env(SDC)
+free_scan_enable
 puts [format "GLOBAL before repair setup WNS %.1f ps TNS %.1f ps hold WNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # REPAIR
 # Only slack lost to the routed wires is repaired here. Moved and new cells are legalized and their
-# nets routed again incrementally. Hold gets 8 ps, because the input paths read up to 10 ps worse
-# once extracted, and a hold buffer after routing costs a pass of the detailed router.
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+# nets routed again incrementally. Hold gets 11 ps, because paths read up to 4.7 ps worse once
+# extracted and the block keeps 6 ps at FF for the parent. A hold buffer after routing would cost a
+# pass of the detailed router.
+set hold_margin 11                        ;# ps
+if {[sta::worst_slack_cmd max] < 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -repair_tns 100
-    repair_hold -hold_margin 8
+    repair_hold -hold_margin $hold_margin
     detailed_placement
     global_connect
     global_route -end_incremental -congestion_report_file $env(REPORTS)/congestion_repair.rpt

@@ -10,8 +10,8 @@ write_verilog $output/rename_stage.v
 write_verilog -include_pwr_gnd $output/rename_stage_pg.v
 
 # OUTLINE
-# The notch's routing blockages stand 0.27 um inside its edges, and the block's rails and routes use
-# that band. scripts/abstract_lef.py obstructs the band with the L.
+# The notch's routing blockages start at its edges. scripts/abstract_lef.py would also obstruct a band
+# between the edges and the blockages, if the floorplan left one.
 set die [$block getDieArea]
 lassign [lmap value [notch_box] { microns $value }] notch_x0 notch_y0 notch_x1 notch_y1
 set clear {}
@@ -29,6 +29,8 @@ close $handle
 
 # ABSTRACT
 # The blockages are removed in this session only, so that the raw abstract has no obstruction over
-# the notch.
-foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
+# the notch. Those that initialize_floorplan made for the L are reserved to the tool and stay.
+foreach obstruction [$block getObstructions] {
+    if {![$obstruction isSystemReserved]} { odb::dbObstruction_destroy $obstruction }
+}
 write_abstract_lef $env(RAW_LEF)

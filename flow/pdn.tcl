@@ -33,10 +33,10 @@ define_pdn_grid -name macro -voltage_domains CORE -macro -cells $floorplan_macro
     -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macro -layers {M4 M5}
 
-# On the L, initialize_floorplan's obstructions cover the notch from its very edge, and pdngen drops the
-# rail along the notch's lower edge, which overlaps them by half its width. That leaves the top row east
-# of the notch without VDD. The grid is therefore built while the die is the bounding rectangle, which
-# has none of those obstructions, and the routing blockages bound it as on the rectangular die.
+# On the L, initialize_floorplan's obstructions cover the notch from its very edge, and pdngen silently
+# left out a rail that lay half its width over them, when a row still ended on the notch's lower edge.
+# The grid is therefore built while the die is the bounding rectangle and is bounded by the routing
+# blockages alone, which the tool's obstructions equal.
 set block [ord::get_db_block]
 set outline [$block getDieAreaPolygon]
 $block setDieArea [$block getDieArea]

@@ -23,7 +23,7 @@ set_flow_dont_use
 free_scan_enable
 
 set setup_margin 3.0                      ;# ps
-set hold_margin 5.0                       ;# ps, for the few ps a flat top reads worse
+set hold_margin 7.0                       ;# ps, so that the block keeps 6 ps at FF for a flat top
 set rules $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 proc extract {tag} {

@@ -1,7 +1,7 @@
 # FLOORPLAN
 # The L cuts the notch out of the die and the core. The rectangle keeps the notch inside and holds it
 # out by blockages. FLOORPLAN_SHAPE on make's command line picks the other one.
-set floorplan_shape rectangle             ;# rectangle or L
+set floorplan_shape L                     ;# L or rectangle
 set floorplan_utilization 0.52
 set floorplan_margin 1.08                 ;# die edge to core edge, in um
 set floorplan_macro_master fakeram7_128x64
@@ -12,7 +12,6 @@ set floorplan_pin_room 4.0                ;# half-density strip beside each macr
 # The lowest pin of a macro is 48 nm above its edge, and the macro below is one wide M4 obstruction,
 # which needs 72 nm. Abutted macros left that pin's access wire in breach on every abutment.
 set floorplan_macro_gap 0.096             ;# um between macros of a column
-set notch_clearance 0.27                  ;# routing blockages start this far inside the notch, in um
 
 # TAPS
 set tap_distance 25

@@ -75,13 +75,12 @@ result $covered "a hard placement blockage covers the notch"
 set blocked {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    set clearance [dbu $notch_clearance]
-    if {[$box xMin] <= $notch_x0 + $clearance && [$box yMin] <= $notch_y0 + $clearance && [$box xMax] >= $notch_x1 && [$box yMax] >= $notch_y1} {
+    if {[$box xMin] <= $notch_x0 && [$box yMin] <= $notch_y0 && [$box xMax] >= $notch_x1 && [$box yMax] >= $notch_y1} {
         lappend blocked [[$box getTechLayer] getName]
     }
 }
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-    result [expr {$layer in $blocked}] "a routing blockage on $layer covers the notch to within $notch_clearance um"
+    result [expr {$layer in $blocked}] "a routing blockage on $layer covers the notch from its edges"
 }
 set rows_inside 0
 foreach row [$block getRows] {
@@ -89,6 +88,150 @@ foreach row [$block getRows] {
     if {[$box xMax] > $notch_x0 && [$box yMax] > $notch_y0} { incr rows_inside }
 }
 result [expr {$rows_inside == 0}] "no row reaches into the notch ($rows_inside found)"
+
+
+# NOTHING OVER THE NOTCH
+# No supply shape, pin or routed wire of the block may cross the notch's two inner edges.
+proc over_notch {x0 y0 x1 y1} {
+    global notch_x0 notch_y0 notch_x1 notch_y1
+    expr {$x1 > $notch_x0 && $y1 > $notch_y0 && $x0 < $notch_x1 && $y0 < $notch_y1}
+}
+set supply_over {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[over_notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                lappend supply_over [format "%s (%.3f %.3f %.3f %.3f)" $net [microns [$box xMin]] [microns [$box yMin]] \
+                    [microns [$box xMax]] [microns [$box yMax]]]
+            }
+        }
+    }
+}
+result [expr {![llength $supply_over]}] "no supply shape over the notch ([llength $supply_over] found) [lrange $supply_over 0 2]"
+set pins_over {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[over_notch [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { lappend pins_over [$bterm getName] }
+        }
+    }
+}
+result [expr {![llength $pins_over]}] "no pin shape over the notch ([llength $pins_over] found) [lrange $pins_over 0 4]"
+
+# Routed wires come from the DEF: a segment is its two points widened by half the layer's width, a
+# via or patch is its own shapes at the point.
+proc via_box {name} {
+    set via [[[ord::get_db] getTech] findVia $name]
+    if {$via eq "NULL"} { set via [[ord::get_db_block] findVia $name] }
+    if {$via eq "NULL"} { error "the DEF names via $name, which neither the technology nor the block defines" }
+    set box {}
+    foreach shape [$via getBoxes] {
+        set corners [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {$box eq ""} { set box $corners; continue }
+        set box [list [expr {min([lindex $box 0], [lindex $corners 0])}] [expr {min([lindex $box 1], [lindex $corners 1])}] \
+            [expr {max([lindex $box 2], [lindex $corners 2])}] [expr {max([lindex $box 3], [lindex $corners 3])}]]
+    }
+    return $box
+}
+if {[info exists env(DEF)]} {
+    set handle [open $env(DEF)]
+    set scale 1.0
+    set in_nets 0
+    set segments 0
+    set wires_over {}
+    set via_boxes {}
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} { set scale [expr {double([$block getDbUnitsPerMicron]) / $units}] }
+        if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+        if {[regexp {^END NETS} $line]} { break }
+        if {!$in_nets || ![regexp {^\s*(?:\+ ROUTED|NEW) (\S+) (.*)$} $line -> layer_name rest]} continue
+        set layer [[$db getTech] findLayer $layer_name]
+        if {$layer eq "NULL"} { error "unknown layer $layer_name in: $line" }
+        set half [expr {[$layer getWidth] / 2.0}]
+        set rest [string map {( " ( " ) " ) "} [string trimright $rest " ;"]]
+        set points {}
+        set x ""
+        set y ""
+        while {[llength $rest]} {
+            set rest [lassign $rest token]
+            if {$token eq "("} {
+                set close [lsearch -exact $rest ")"]
+                if {$close < 2} { error "unparsed point in: $line" }
+                set values [lrange $rest 0 [expr {$close - 1}]]
+                set rest [lrange $rest [expr {$close + 1}] end]
+                if {[lindex $values 0] ne "*"} { set x [expr {[lindex $values 0] * $scale}] }
+                if {[lindex $values 1] ne "*"} { set y [expr {[lindex $values 1] * $scale}] }
+                lappend points [list $x $y]
+            } elseif {$token eq "RECT"} {
+                if {[lindex $rest 0] ne "(" || [lindex $rest 5] ne ")"} { error "unparsed patch in: $line" }
+                lassign [lrange $rest 1 4] a b c d
+                set rest [lrange $rest 6 end]
+                set box [list [expr {$x + $a * $scale}] [expr {$y + $b * $scale}] [expr {$x + $c * $scale}] [expr {$y + $d * $scale}]]
+                incr segments
+                if {[over_notch {*}$box]} { lappend wires_over [format "%s patch at (%.3f %.3f)" $layer_name [microns $x] [microns $y]] }
+            } elseif {$token eq "TAPER"} {
+            } elseif {[regexp {^[A-Za-z_][A-Za-z0-9_]*$} $token]} {
+                if {![dict exists $via_boxes $token]} { dict set via_boxes $token [via_box $token] }
+                lassign [dict get $via_boxes $token] a b c d
+                incr segments
+                if {[over_notch [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}]]} {
+                    lappend wires_over [format "%s at (%.3f %.3f)" $token [microns $x] [microns $y]]
+                }
+            } else {
+                error "unparsed token $token in: $line"
+            }
+        }
+        for {set i 1} {$i < [llength $points]} {incr i} {
+            lassign [lindex $points [expr {$i - 1}]] ax ay
+            lassign [lindex $points $i] bx by
+            incr segments
+            if {[over_notch [expr {min($ax, $bx) - $half}] [expr {min($ay, $by) - $half}] \
+                    [expr {max($ax, $bx) + $half}] [expr {max($ay, $by) + $half}]]} {
+                lappend wires_over [format "%s from (%.3f %.3f) to (%.3f %.3f)" $layer_name \
+                    [microns $ax] [microns $ay] [microns $bx] [microns $by]]
+            }
+        }
+    }
+    close $handle
+    result [expr {$segments > 0 && ![llength $wires_over]}] \
+        "no routed signal shape over the notch ([llength $wires_over] of $segments found) [lrange $wires_over 0 2]"
+}
+
+# RAILS OF THE TOP ROW EAST OF THE NOTCH
+# The row below the notch's lower edge is left out east of the notch, so the row under it is the top
+# one there. Both its rails must run on M1 and M2 to the core's east edge, with vias up to the straps.
+set top_row ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $notch_x0} continue
+    if {$top_row eq "" || [$box yMin] > [[$top_row getBBox] yMin]} { set top_row $row }
+}
+if {$top_row eq ""} {
+    result 0 "a row east of the notch"
+} else {
+    set row_box [$top_row getBBox]
+    set east_x0 [expr {max([$row_box xMin], $notch_x0)}]
+    foreach edge [list [$row_box yMin] [$row_box yMax]] {
+        set found {}
+        foreach net {VDD VSS} {
+            set covered {}
+            set vias 0
+            foreach swire [[$block findNet $net] getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box yMin] >= $edge || [$box yMax] <= $edge} continue
+                    if {[$box isVia]} {
+                        if {[$box xMin] >= $east_x0} { incr vias }
+                    } elseif {[$box xMin] <= $east_x0 && [$box xMax] >= [$row_box xMax]} {
+                        lappend covered [[$box getTechLayer] getName]
+                    }
+                }
+            }
+            if {"M1" in $covered && "M2" in $covered && $vias > 0} { lappend found "$net with $vias vias" }
+        }
+        result [expr {[llength $found] == 1}] [format "row %s at y %.3f: the rail at y %.3f east of the notch is %s" \
+            [$top_row getName] [microns [$row_box yMin]] [microns $edge] [expr {[llength $found] ? [join $found] : "missing"}]]
+    }
+}
 
 # PINS
 proc pin_box {bterm} {

@@ -43,5 +43,12 @@ expect_failure "check_floorplan on a die one site short of the floorplan's" \
     env KIT="$build/kit/kit.tcl" FLOORPLAN_DB="$build/floorplan/2_scan.odb" INPUT="$scratch/outline.odb" \
     openroad -threads 1 -exit -no_splash scripts/check_floorplan.tcl
 
+env KIT="$build/kit/kit.tcl" INPUT="$build/place/4_placed.odb" OUTPUT="$scratch/notch.odb" \
+    openroad -threads 1 -exit -no_splash tests/cases/break_notch.tcl > "$scratch/notch.log" 2>&1 || {
+    echo "FAIL could not build the bad notch"; tail -5 "$scratch/notch.log"; exit 1; }
+expect_failure "check_floorplan on a rail and a pin over the notch and tests/cases/wire_over_notch.def" \
+    env KIT="$build/kit/kit.tcl" FLOORPLAN_DB="$build/floorplan/2_scan.odb" INPUT="$scratch/notch.odb" \
+    DEF=tests/cases/wire_over_notch.def openroad -threads 1 -exit -no_splash scripts/check_floorplan.tcl
+
 rm -rf "$scratch"
 exit $status
