@@ -50,37 +50,39 @@ inputs, into ``pg_pin`` groups.
 Outline
 -------
 
-The origin is the die's southwest corner. The notch takes the northeast
-quarter of the die.
+The origin is the die's southwest corner. The die is the L: the bounding
+box less the notch, which takes the northeast quarter. DIEAREA in the DEF,
+the database's die and core and its rows all follow the L's six vertices.
 
 =================  ==============================================
 item               coordinates (um)
 =================  ==============================================
-die                (0, 0) to (163.512, 163.620)
-core               (1.080, 1.080) to (162.432, 162.540)
+bounding box       (0, 0) to (163.512, 163.620)
+core               (1.080, 1.080) to (162.432, 162.540), less the notch
 notch              (81.756, 81.810) to (163.512, 163.620)
-notch, clear       (82.026, 82.080) to (163.512, 163.620)
 =================  ==============================================
 
 The specification ends the notch at the core's northeast corner. The
-1.08 um margin beyond it holds nothing, and the notch properties of the
-database take the notch to the die's corner. The L is then
-26,753.8 less 6,688.5, that is 20,065.4 um2, and the LEF ``SIZE`` is the
-bounding box, 163.512 by 163.620 um.
+1.08 um margin beyond it holds nothing, and the die takes the notch to the
+bounding box's corner. The L is then 26,753.8 less 6,688.5, that is
+20,065.4 um2, and the LEF ``SIZE`` is the bounding box, 163.512 by
+163.620 um.
 
-The block keeps cells out of the notch with a placement blockage and
-routing with blockages on M1 to M9. The routing blockages stand one row
-(0.27 um) inside the notch's two inner edges, so that the supply rails along
-those edges keep their vias, and the router uses that band. It holds supply
-shapes on M1, M2 and M5 and signal wires on M2 to M7, among them the wires
-to the branch-unit pins. The parent can use the notch from the clear
-corner on, and must keep its cells out of the band too.
+Nothing of the block lies in the notch. The rows east of the notch stop one
+row below its lower edge, because a cell in that row would put its rail pins
+9 nm over the edge. Placement blockage and routing blockages on M1 to M9
+start exactly at the two inner edges, so rails, straps, vias and signal wires
+end at or before them. The branch-unit pins are 0.2 um long M5 shapes that
+end on the notch's lower edge, reached from inside the L.
+``scripts/check_floorplan.tcl`` checks all of this on the final database and
+its DEF.
 
-The abstract therefore obstructs M1 to M8 with two rectangles a
-layer, (0, 0) to (163.512, 82.080) and (0, 82.080) to (82.026, 163.620).
-M8 is obstructed like the signal layers because it holds the block's supply
-mesh and no pins. M9 holds the supply pins and nothing else. Beyond the band
-the notch has no obstruction on any layer.
+The abstract obstructs M1 to M8 with two rectangles a layer,
+(0, 0) to (163.512, 81.810) and (0, 81.810) to (81.756, 163.620). M8 is
+obstructed like the signal layers because it holds the block's supply mesh
+and no pins. M9 holds the supply pins and nothing else. The notch has no
+obstruction on any layer, so the parent can place the branch unit against
+both inner edges.
 
 The footprint of the L is an ``OVERLAP`` polygon, the last shape of the
 ``OBS`` section. The kit's technology LEF has its ``OVERLAP`` layer

@@ -348,19 +348,22 @@ c3079e2, 58,745 cells with 5,692 scan flops), whose logic of about
 RTL freeze and never grows.
 
 ===================  ============================================
-die                  163.512 x 163.620 um, 26,754 um2
-core                 161.352 x 161.460 um, 1.08 um inside the die
+bounding box         163.512 x 163.620 um, 26,754 um2
+die                  the bounding box less the notch, 20,065 um2
+core                 161.352 x 161.460 um, 1.08 um inside the die,
+                     less the notch
 notch                from (81.756, 81.810) to the core's northeast
                      corner (162.432, 162.540), 80.676 x 80.730 um
 L                    the core less the notch, 19,539 um2
 ===================  ============================================
 
-The notch is a hard placement blockage with routing blockages on M1 to M9.
-With ``floorplan_shape L`` the die and core are the L itself, and
-``initialize_floorplan`` adds its own blockage and obstructions over the
-notch. Rows, pins, macros and grid are the same for both shapes, and the
-rectangle stays the default until the L has been routed and signed off
-(runs/ltrial.rst).
+The die, the core and the rows are the L (``floorplan_shape L``), and
+``initialize_floorplan`` covers the notch with its own placement blockage and
+obstructions. Routing blockages on M1 to M9 start at the notch's edges too.
+The rows east of the notch end one row below its lower edge, so that no rail
+or cell lies over that edge. ``floorplan_shape rectangle`` draws the bounding
+box instead, with the notch held out by a hard placement blockage and the
+same routing blockages.
 
 - Map macros 0 to 3 stand in a column on the west edge from the north edge
   down, mirrored (MY) so that their M4 pins face east toward the map banks.
