@@ -15,9 +15,12 @@ KIT_TECH_LEF = $$(tclsh scripts/kit_lefs.tcl $(KIT) | cut -d' ' -f1)
 OBSTRUCTED_LAYERS = M1 M2 M3 M4 M5 M6 M7 M8
 # Bit 63 of each dispatch lane is tied low and has no arc.
 UNTIMED_OUTPUTS = 'disp?_uop[63]' 'disp?_uop[127]' 'disp?_uop[191]'
-# Ports whose Liberty arcs at SS in func mode are held to flat timing
-ARC_SETUP_PORTS = dec_uop[15] br_redirect_ckpt[0]
-ARC_OUTPUT_PORTS = disp0_uop[0]
+HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+FLAT_LOGS = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/flat_$(view).log)
+# Tolerance in ps of a Liberty arc against flat timing, reasoned in doc/integration.rst
+ARC_TOLERANCE = 3
+# The integration note gives this port's setup arc with the block's derates as well.
+DERATED_PORTS = br_redirect_ckpt[0]
 
 .PHONY: handoff handoff-figures
 handoff: $(HANDOFF)/SHA256SUMS
@@ -52,12 +55,21 @@ $(HANDOFF_WORK)/views.txt: $(HANDOFF_WORK)/inputs.sha
 		$(PYTHON_EXE) scripts/liberty_supplies.py $(HANDOFF_WORK)/$$view $(HANDOFF)/$$view || exit 1; done > $(HANDOFF_WORK)/supplies.log
 	@grep -h "^ABSTRACT\|^SDC\|^CLOCK" $(HANDOFF_WORK)/abstract.log $(HANDOFF_WORK)/sdc_*.log $(HANDOFF_WORK)/model_*.log | tee $@
 
+# FLAT TIMING OF EACH VIEW
+# The routed block at the view's corner with the view's constraints, every port of the port groups.
+$(HANDOFF_WORK)/flat_%.log: $(HANDOFF_WORK)/views.txt scripts/flat_arcs.tcl constraints/common.sdc $(FLOW_COMMON)
+	$(call openroad,scripts/flat_arcs.tcl,$@.part,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		INPUT=$(FINAL)/rename_stage.odb SPEF=$(FINAL)/rename_stage.spef SDC=$(HANDOFF_WORK)/model_$(word 1,$(subst _, ,$*)).sdc \
+		CLOCK=$(if $(filter func_%,$*),core_clk,shift_clk) GROUPS=constraints/common.sdc WORK=$(HANDOFF_WORK) \
+		DERATED_PORTS="$(DERATED_PORTS)")
+	@mv $@.part $@
+
 # CHECKS OF THE VIEWS
 # Pins, ports and Liberty pins against each other, port_groups and the interface document; the withdrawn
-# macro; an arc on every timed pin of each Liberty view; the views as OpenROAD reads them, on the kit's
-# technology LEF and on a copy whose OVERLAP layer is enabled; and three Liberty arcs at SS against flat
-# timing on the same SPEF.
-$(HANDOFF_WORK)/checks.txt: $(HANDOFF_WORK)/views.txt $(HANDOFF_CHECKS)
+# macro; setup, hold and clock-to-output arcs on every timed pin of each Liberty view; the views as
+# OpenROAD reads them, on the kit's technology LEF and on a copy whose OVERLAP layer is enabled; and
+# every arc of each Liberty view against flat timing at its corner and mode.
+$(HANDOFF_WORK)/checks.txt: $(HANDOFF_WORK)/views.txt $(HANDOFF_CHECKS) $(FLAT_LOGS)
 	$(PYTHON_EXE) scripts/check_views.py --lef $(HANDOFF)/rename_stage.lef --netlist $(HANDOFF)/rename_stage.v \
 		--pg-netlist $(HANDOFF)/rename_stage_pg.v --outline $(HANDOFF_WORK)/outline.txt \
 		$(foreach view,$(HANDOFF_LIBS),--liberty $(view)) > $(HANDOFF_WORK)/check_views.log || { cat $(HANDOFF_WORK)/check_views.log; exit 1; }
@@ -72,11 +84,14 @@ $(HANDOFF_WORK)/checks.txt: $(HANDOFF_WORK)/views.txt $(HANDOFF_CHECKS)
 	sed 's/^#\(LAYER OVERLAP\|  TYPE OVERLAP ;\|END OVERLAP\)/\1/' $(KIT_TECH_LEF) > $(HANDOFF_WORK)/tech_overlap.lef
 	$(call openroad,scripts/load_views.tcl,$(HANDOFF_WORK)/load_kit_tech.log,TECH_LEF=$(KIT_TECH_LEF) LEF=$(HANDOFF)/rename_stage.lef TOP=rename_stage LAYERS="$(OBSTRUCTED_LAYERS)" LIBERTY="$(HANDOFF_LIBS)")
 	$(call openroad,scripts/load_views.tcl,$(HANDOFF_WORK)/load_overlap_tech.log,TECH_LEF=$(HANDOFF_WORK)/tech_overlap.lef LEF=$(HANDOFF)/rename_stage.lef TOP=rename_stage LAYERS="$(OBSTRUCTED_LAYERS) OVERLAP" LIBERTY="")
-	$(call openroad,scripts/flat_arcs.tcl,$(HANDOFF_WORK)/flat_arcs.log,INPUT=$(FINAL)/rename_stage.odb CORNER=SS SPEF=$(FINAL)/rename_stage.spef SDC=$(HANDOFF_WORK)/model_func.sdc WORK=$(HANDOFF_WORK) CLOCK=core_clk SETUP_PORTS="$(ARC_SETUP_PORTS)" OUTPUT_PORTS="$(ARC_OUTPUT_PORTS)")
-	$(PYTHON_EXE) scripts/check_liberty_arcs.py --liberty $(HANDOFF)/rename_stage_func_SS.lib --flat $(HANDOFF_WORK)/flat_arcs.log \
-		--setup $(ARC_SETUP_PORTS) --output $(ARC_OUTPUT_PORTS) > $(HANDOFF_WORK)/check_arcs.log || { cat $(HANDOFF_WORK)/check_arcs.log; exit 1; }
+	for view in $(HANDOFF_VIEWS); do \
+		$(PYTHON_EXE) scripts/check_liberty_arcs.py --liberty $(HANDOFF)/rename_stage_$$view.lib --flat $(HANDOFF_WORK)/flat_$$view.log \
+			--tolerance $(ARC_TOLERANCE) > $(HANDOFF_WORK)/check_arcs_$$view.log || { grep "^FAIL" $(HANDOFF_WORK)/check_arcs_$$view.log | tail -20; exit 1; }; \
+		done
 	@grep -h "^PORTS\|^PINS\|^ORDER\|^LOAD rename_stage.lef\|^PASS\|^FAIL" $(HANDOFF_WORK)/check_views.log \
-		$(HANDOFF_WORK)/withdrawn.log $(HANDOFF_WORK)/complete.log $(HANDOFF_WORK)/load_*.log $(HANDOFF_WORK)/check_arcs.log | tee $@
+		$(HANDOFF_WORK)/withdrawn.log $(HANDOFF_WORK)/complete.log $(HANDOFF_WORK)/load_*.log \
+		$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/check_arcs_$(view).log) | tee $@
+	@grep -h "^DERATED" $(FLAT_LOGS) | tee -a $@
 
 # The same checks must fail on broken copies of the abstract and the SS view.
 $(HANDOFF_WORK)/broken.txt: $(HANDOFF_WORK)/checks.txt
@@ -87,8 +102,8 @@ $(HANDOFF_WORK)/broken.txt: $(HANDOFF_WORK)/checks.txt
 		> $(HANDOFF_WORK)/broken_views.log; then echo "FAIL check_views.py passed a broken abstract and view"; exit 1; fi
 	if $(PYTHON_EXE) scripts/check_liberty_arcs.py --liberty $(HANDOFF_WORK)/broken.lib --complete --except clk scan_en $(UNTIMED_OUTPUTS) \
 		> $(HANDOFF_WORK)/broken_complete.log; then echo "FAIL check_liberty_arcs.py --complete passed a broken view"; exit 1; fi
-	if $(PYTHON_EXE) scripts/check_liberty_arcs.py --liberty $(HANDOFF_WORK)/broken.lib --flat $(HANDOFF_WORK)/flat_arcs.log \
-		--setup $(ARC_SETUP_PORTS) --output $(ARC_OUTPUT_PORTS) > $(HANDOFF_WORK)/broken_arcs.log; then \
+	if $(PYTHON_EXE) scripts/check_liberty_arcs.py --liberty $(HANDOFF_WORK)/broken.lib --flat $(HANDOFF_WORK)/flat_func_SS.log \
+		--tolerance $(ARC_TOLERANCE) > $(HANDOFF_WORK)/broken_arcs.log; then \
 		echo "FAIL check_liberty_arcs.py passed a broken view"; exit 1; fi
 	if env KIT=$(KIT) TECH_LEF=$(KIT_TECH_LEF) LEF=$(HANDOFF_WORK)/broken.lef TOP=rename_stage LAYERS="$(OBSTRUCTED_LAYERS)" \
 		LIBERTY="" $(OPENROAD) scripts/load_views.tcl > $(HANDOFF_WORK)/broken_load.log 2>&1; then \
