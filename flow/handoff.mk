@@ -10,7 +10,7 @@ HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNER
 HANDOFF_SCRIPTS = flow/handoff_views.tcl flow/handoff_sdc.tcl flow/handoff_model.tcl scripts/abstract_lef.py \
 	scripts/liberty_supplies.py
 HANDOFF_CHECKS = scripts/check_views.py scripts/load_views.tcl scripts/flat_arcs.tcl scripts/check_liberty_arcs.py \
-	scripts/check_withdrawn.sh tests/cases/break_views.py doc/interface.rst
+	scripts/check_withdrawn.sh tests/cases/break_views.py tests/cases/shift_hold_arc.py doc/interface.rst
 KIT_TECH_LEF = $$(tclsh scripts/kit_lefs.tcl $(KIT) | cut -d' ' -f1)
 OBSTRUCTED_LAYERS = M1 M2 M3 M4 M5 M6 M7 M8
 # Bit 63 of each dispatch lane is tied low and has no arc.
@@ -93,7 +93,8 @@ $(HANDOFF_WORK)/checks.txt: $(HANDOFF_WORK)/views.txt $(HANDOFF_CHECKS) $(FLAT_L
 		$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/check_arcs_$(view).log) | tee $@
 	@grep -h "^DERATED" $(FLAT_LOGS) | tee -a $@
 
-# The same checks must fail on broken copies of the abstract and the SS view.
+# The same checks must fail on broken copies of the abstract, the SS view and the FF view. The FF view's hold
+# arc is moved 10 ps the optimistic way, so that a parent would pass a hold path that fails in the block.
 $(HANDOFF_WORK)/broken.txt: $(HANDOFF_WORK)/checks.txt
 	$(PYTHON_EXE) tests/cases/break_views.py $(HANDOFF)/rename_stage.lef $(HANDOFF)/rename_stage_func_SS.lib \
 		$(HANDOFF_WORK)/broken.lef $(HANDOFF_WORK)/broken.lib
@@ -105,6 +106,13 @@ $(HANDOFF_WORK)/broken.txt: $(HANDOFF_WORK)/checks.txt
 	if $(PYTHON_EXE) scripts/check_liberty_arcs.py --liberty $(HANDOFF_WORK)/broken.lib --flat $(HANDOFF_WORK)/flat_func_SS.log \
 		--tolerance $(ARC_TOLERANCE) > $(HANDOFF_WORK)/broken_arcs.log; then \
 		echo "FAIL check_liberty_arcs.py passed a broken view"; exit 1; fi
+	$(PYTHON_EXE) tests/cases/shift_hold_arc.py $(HANDOFF)/rename_stage_func_FF.lib 'dec_uop[15]' rise -10 \
+		$(HANDOFF_WORK)/broken_hold.lib
+	if $(PYTHON_EXE) scripts/check_liberty_arcs.py --liberty $(HANDOFF_WORK)/broken_hold.lib --flat $(HANDOFF_WORK)/flat_func_FF.log \
+		--tolerance $(ARC_TOLERANCE) > $(HANDOFF_WORK)/broken_hold_arcs.log; then \
+		echo "FAIL check_liberty_arcs.py passed an FF view with a hold arc 10 ps off"; exit 1; fi
+	grep -q '^FAIL hold dec_uop\[15\] rise' $(HANDOFF_WORK)/broken_hold_arcs.log || \
+		{ echo "FAIL check_liberty_arcs.py failed the FF view, but not on its moved hold arc"; exit 1; }
 	if env KIT=$(KIT) TECH_LEF=$(KIT_TECH_LEF) LEF=$(HANDOFF_WORK)/broken.lef TOP=rename_stage LAYERS="$(OBSTRUCTED_LAYERS)" \
 		LIBERTY="" $(OPENROAD) scripts/load_views.tcl > $(HANDOFF_WORK)/broken_load.log 2>&1; then \
 		echo "FAIL load_views.tcl passed an abstract whose obstructions are lost"; exit 1; fi
