@@ -313,30 +313,128 @@ Checks on the views
   ``port_groups`` in ``flow/settings.tcl`` gives it, on a layer of that
   edge's direction, and the clusters lie in order.
 - ``scripts/check_liberty_arcs.py --complete``: every input of each view
-  has a setup arc and every output a clock-to-output arc, except ``clk``,
-  ``scan_en`` in ``func`` and bit 63 of each dispatch lane, which is tied
-  low.
+  has a setup and a hold arc and every output a clock-to-output arc, except
+  ``clk``, ``scan_en`` in ``func`` and bit 63 of each dispatch lane, which
+  is tied low.
 - ``scripts/load_views.tcl``: OpenROAD reads the abstract on the kit's
   technology LEF, keeping the obstructions on M1 to M8, and on a copy with
   ``OVERLAP`` enabled, keeping the footprint too. It reads the six views.
-- ``scripts/flat_arcs.tcl`` and ``scripts/check_liberty_arcs.py``: three
-  arcs of the SS ``func`` view against flat timing of the routed design on
-  the same SPEF, within 3 ps (figures below).
+- ``scripts/flat_arcs.tcl`` and ``scripts/check_liberty_arcs.py``: every
+  arc of each of the six views against flat timing of the routed design on
+  the final SPEF, at the view's corner and with the view's own constraints
+  (below).
 - ``scripts/check_withdrawn.sh`` on both netlists, the LEF and the GDS.
 
-Each of the first four fails on the broken copies that
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each view has its own OpenROAD session (``flat_M_C.log`` in the hand-off
+work folder), which reads the final database, the corner's libraries, the
+SPEF and the constraints from which ``write_timing_model`` wrote the view.
+The port budgets are replaced by a budget of 0 against the edge at
+``clk``, and the clock uncertainty and the derates are removed, because the
+views carry neither. The session takes every port of the groups in
+``constraints/common.sdc`` (the decode, branch, retire, cluster and test
+inputs and the decode, branch, cluster and test outputs), and for a rising
+and a falling port:
+
+- setup of each input: the period less the worst setup slack from the
+  port,
+- hold of each input: the worst hold slack from the port with its sign
+  turned, that is the clock arrival at the capturing register plus its
+  library hold time less the earliest data arrival,
+- clock-to-output of each output: the latest arrival at the port.
+
+These are the definitions of ``write_timing_model``, which keeps for every
+input the largest setup and the largest hold margin over the registers that
+the input reaches, and for every output the latest arrival only. A positive
+hold figure is the time for which the parent must hold the input after its
+edge at ``clk``. We checked the sign once by hand on ``dec_uop[15]``,
+rising, in the FF ``func`` view:
+
+.. code-block:: text
+
+   180.775   u_input_buffer.entry_uop[15]_reg/CLK
+    -5.366   library hold time
+    63.881   data arrival time
+  -111.529   slack (VIOLATED)
+
+The flat hold figure is then 180.775 - 5.366 - 63.881 = 111.53 ps, and the
+view's ``hold_rising`` arc gives 111.52876 ps.
+
+The checker reads a clock-to-output table at the parent's load (4 fF from
+the SDC) plus the capacitance of the view's output pin, which is mostly the
+wire inside the block. A timer adds that capacitance to the net it drives:
+OpenSTA, reading the FF ``func`` view in a small parent netlist, loads
+``dec_stall`` with 17.59 fF (4 fF and the pin's 13.59 fF) and gives the
+arrival that the checker reads from the table. Read at 4 fF alone, the SS
+figure of ``dec_stall`` was 37.3 ps under flat timing, and 20 outputs were
+more than 3 ps under in one edge or both.
+
+A view fails the check when an arc differs from its flat figure by more
+than the tolerance, when it has an arc that the flat run has no path for or
+the reverse, when it has an arc of another type, or when the flat log is
+cut short, has a line the checker cannot read, or belongs to another corner
+or mode. Figures with neither a path nor an arc are counted (``scan_en`` in
+``func``, bit 63 of each dispatch lane). ``make handoff`` prints one line a
+view with the number of arcs compared and the largest difference, and the
+log of each view has the largest difference of each group.
+
+The tolerance is 3 ps. Setup and hold come from the same timing graph as
+the view and agree within 0.01 ps, the rounding of the figures. A
+clock-to-output table carries the wire inside the block as a lumped
+capacitance and leaves out its resistance, so the view reads below flat
+timing on every output, most on ``dec_stall``, whose output buffer drives
+13.6 fF of wire to its pin. No other output reads more than 0.62 ps
+under.
+
+The figures of run rel-1 (``make -j3 handoff`` on its final stage) are
+below.
+In ``shift`` the view also has the setup and hold arcs of ``scan_en``. The
+largest clock-to-output difference is on ``dec_stall`` in every view.
+
+=====  ======  =============  =====  =====  ===============
+mode   corner  arcs compared  setup  hold   clock-to-output
+=====  ======  =============  =====  =====  ===============
+func   SS      3,084          0.01   0.01   -2.29
+func   TT      3,084          0.01   0.00   -1.90
+func   FF      3,084          0.01   0.00   -2.04
+shift  SS      3,088          0.01   0.01   -2.29
+shift  TT      3,088          0.01   0.00   -1.90
+shift  FF      3,088          0.01   0.00   -2.04
+=====  ======  =============  =====  =====  ===============
+
+The columns give the largest difference in ps, Liberty less flat, and the
+setup and hold columns its size (it has either sign). A ``func`` view has
+758 setup, 758 hold and 1,568 clock-to-output arcs. One flat session
+takes under 2 min at 4 threads (1 min 48 s for FF ``func``), and
+``make -j3 handoff`` ran the six and every check in 4 min 43 s.
+
+Broken copies
+~~~~~~~~~~~~~
+
+Each of the first four checks fails on the broken copies that
 ``tests/cases/break_views.py`` makes: a decode pin moved to the south edge,
 an output turned into an input, the footprint ahead of the obstructions, a
 setup arc 20 ps off, a missing clock-to-output arc and a bus one bit short.
-``check_withdrawn.sh`` fails on ``tests/cases/withdrawn_macro.v``
-(``make test-checks``).
+The comparison with flat timing also fails on a copy of the FF ``func``
+view whose rising hold arc of ``dec_uop[15]`` is 10 ps short
+(``tests/cases/shift_hold_arc.py``), and ``make handoff`` requires the
+failure to name that arc. ``check_withdrawn.sh`` fails on
+``tests/cases/withdrawn_macro.v`` (``make test-checks``).
 
 Not run on the views: no parent floorplan, placement or routing used the
 abstract, and no parent was timed through the views against its own flat
-timing. The TT, FF and ``shift`` views and all hold arcs were not compared
-with flat timing. The GDS and the database are the final stage's
-files byte for byte, and were not checked again here. The supply netlist was
-neither simulated nor compared by LVS.
+timing. The parent netlist above had two outputs and served only to see
+how OpenSTA loads an output pin. The comparison covers the arcs from
+``clk`` to and from the ports at the SDC's load. It does not cover the
+clock-to-output tables at other loads, the output transition tables, the
+input pin capacitances or the clock tree arcs of ``clk``. The views carry
+no earliest clock-to-output, so a parent's hold check on an output of the
+block uses the latest figure, and nothing here measures how far apart the
+two are. The GDS and the database are the final stage's files byte for
+byte, and were not checked again here. The supply netlist was neither
+simulated nor compared by LVS.
 
 Figures
 -------
