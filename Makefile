@@ -140,6 +140,7 @@ test-checks: $(BUILD)/place/4_placed.odb
 # BACK END
 include flow/backend.mk
 include flow/handoff.mk
+include flow/parent_trial.mk
 
 # SIGN-OFF
 # Everything from the checkout to GDS, then the whole signoff run, with the views, reports, the

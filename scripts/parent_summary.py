@@ -1,0 +1,137 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+
+class Unparsed(Exception):
+    pass
+
+
+def section(lines, begin, end):
+    try:
+        start = lines.index(begin)
+        stop = lines.index(end, start)
+    except ValueError:
+        raise Unparsed(f"no '{begin}' ... '{end}' section") from None
+    return lines[start + 1:stop]
+
+
+def find(lines, pattern, what):
+    for line in lines:
+        match = re.match(pattern, line)
+        if match:
+            return match
+    raise Unparsed(f"no {what}")
+
+
+def codes(lines, tool):
+    found = []
+    for line in lines:
+        match = re.match(rf"\[(?:WARNING|ERROR) ({tool}-\d+)\]", line)
+        if match and match.group(1) not in found:
+            found.append(match.group(1))
+    return found
+
+
+# ONE PLACEMENT
+def placement(lines, label):
+    result = {}
+    begin = f"TRIAL {label} check_placement begin"
+    if begin not in lines:
+        raise Unparsed(f"no '{begin}' line")
+    after = lines[lines.index(begin) + 1:]
+    status = find(after, rf"TRIAL {label} check_placement (pass|fail.*)$", f"check_placement result of {label}")
+    if status.group(1) == "pass":
+        result["placement"] = "passes"
+    else:
+        messages = codes(after[:after.index(status.group(0))], "DPL")
+        result["placement"] = f"fails ({', '.join(messages) or status.group(1)[5:]})"
+    result["outline"] = float(find(lines, rf"TRIAL {label} outline overlap (\S+) um2$", f"outline overlap of {label}").group(1))
+    match = find(lines, rf"TRIAL {label} obstruction overlap (\S+) um2 on \{{(.*)\}}$", f"obstruction overlap of {label}")
+    result["obstruction"] = (float(match.group(1)), match.group(2).split())
+    match = find(lines, rf"TRIAL {label} pins (\d+) under block obstruction (\d+) connected by abutment (\d+) "
+                 r"bridge obstructed (\d+)$", f"pin line of {label}")
+    result["pins"], result["covered"], result["abutted"], result["bridged"] = (int(value) for value in match.groups())
+    return result
+
+
+def routed(lines, label):
+    route = section(lines, f"TRIAL {label} global_route begin", f"TRIAL {label} global_route end")
+    errors = codes(route, "GRT")
+    report = section(route + ["END"], "[INFO GRT-0096] Final congestion report:", "END")
+    total = find(report, r"Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$", f"GRT-0096 total of {label}")
+    nets = find(route, r"\[INFO GRT-0014\] Routed nets: (\d+)$", f"GRT-0014 line of {label}")
+    reach = find(lines, rf"TRIAL {label} guides reach (\d+) of (\d+) nets$", f"guide line of {label}")
+    return {"overflow": int(total.group(1)), "routed": int(nets.group(1)), "reached": int(reach.group(1)),
+            "nets": int(reach.group(2)), "warnings": [code for code in errors if code != "GRT-0300"]}
+
+
+def layer_span(layers):
+    return f"{layers[0]} to {layers[-1]}" if len(layers) > 1 else layers[0]
+
+
+# ONE TECHNOLOGY LEF
+def summarize(tech, path, setback):
+    lines = [line.rstrip("\n") for line in open(path)]
+    if "TRIAL done" not in lines or any(line.startswith("Error:") for line in lines):
+        error = next((line for line in lines if line.startswith("Error:")), "no 'TRIAL done' line")
+        raise Unparsed(f"the trial did not finish: {error}")
+    read = section(lines, "TRIAL read rename_stage begin", "TRIAL read rename_stage end")
+    lost = "ODB-0176" in codes(read, "ODB")
+    footprint = find(lines, r"TRIAL footprint (L|bounding box)", "footprint line").group(1)
+    notch, control = placement(lines, "notch"), placement(lines, "control")
+    route = routed(lines, "notch")
+
+    head = f"PARENT {tech} tech:"
+    found = []
+    outline = "the L" if footprint == "L" else "its bounding box, the OVERLAP footprint dropped" + (" (ODB-0176)" if lost else "")
+    found.append(f"{head} the block's outline is {outline}, and the branch unit in the notch overlaps it by "
+                 f"{notch['outline']:.1f} um2")
+    found.append(f"{head} check_placement {notch['placement']} in the notch and {control['placement']} with the "
+                 f"branch unit over the L ({control['outline']:.1f} um2 of overlap)")
+    area, layers = notch["obstruction"]
+    if layers:
+        found.append(f"{head} the branch unit lies on the block's obstructions on {layer_span(layers)} ({area:.1f} um2 "
+                     f"a layer), {notch['covered']} of {notch['pins']} of its pins under them")
+    else:
+        found.append(f"{head} the branch unit clears the block's obstructions, {notch['covered']} of {notch['pins']} "
+                     f"of its pins under them")
+    found.append(f"{head} global route overflow {route['overflow']}, {route['routed']} of {notch['pins']} nets routed, "
+                 f"{notch['abutted']} connected by abutment, guides reach both pins of {route['reached']}"
+                 + (f", {' '.join(route['warnings'])}" if route["warnings"] else ""))
+
+    if "TRIAL setback none" in lines:
+        found.append(f"{head} no set-back placement, the obstructions stop at the notch's edges")
+    else:
+        shifted, route = placement(lines, "setback"), routed(lines, "setback")
+        found.append(f"{head} set back {setback}: check_placement {shifted['placement']}, global route overflow "
+                     f"{route['overflow']}, {route['routed']} of {shifted['pins']} nets routed, guides reach both pins "
+                     f"of {route['reached']}, {shifted['bridged']} of {shifted['pins']} bridges under the block's "
+                     f"obstruction")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", required=True, help="log of scripts/parent_views.py")
+    parser.add_argument("--log", action="append", required=True, metavar="TECH=LOG")
+    args = parser.parse_args()
+
+    try:
+        views = [line.rstrip("\n") for line in open(args.views)]
+        unit = find(views, r"VIEWS branch unit (.*)$", "branch unit line in the views log").group(1)
+        setback = find(views, r"VIEWS clear corner \S+ \S+, set back by (\S+ x \S+ um)$", "set-back line").group(1)
+        found = [f"PARENT branch unit {unit}"]
+        for entry in args.log:
+            tech, _, path = entry.partition("=")
+            found.extend(summarize(tech, path, setback))
+    except (OSError, Unparsed) as error:
+        print(f"FAIL parent trial: {error}")
+        return 1
+    print("\n".join(found))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
