@@ -338,6 +338,133 @@ with flat timing. The GDS and the database are the final stage's
 files byte for byte, and were not checked again here. The supply netlist was
 neither simulated nor compared by LVS.
 
+Parent placement trial
+----------------------
+
+``make handoff`` also places the block in a small parent (``make
+parent-trial``, ``flow/parent_trial.mk``). ``scripts/parent_views.py``
+writes a stand-in branch unit from the abstract, a ``CLASS BLOCK`` macro the
+notch's size (81.756 by 81.810 um) whose 21 pins face the block's
+branch-unit pins on its south edge, on the same M5 tracks. It is obstructed
+on M1 to M8 except for a 0.27 um strip along its south edge on M5, which
+holds its pins. The script also writes the parent netlist, which joins each
+block pin to the branch-unit pin of the same name.
+
+``flow/parent_trial.tcl`` builds a die the size of the block's bounding box,
+places the block at the origin (R0, fixed) and the branch unit at (81.756,
+81.810) (fixed), and runs ``check_placement`` and then ``global_route
+-verbose`` on M2 to M7 with a congestion report. It does this once on the
+kit's technology LEF and once on the copy with ``OVERLAP`` enabled. Two
+more placements show what the tools judge:
+
+- a control, the branch unit at the origin on top of the L, which any
+  placement check must reject;
+- a set-back, a branch unit cut down to the notch's clear corner (81.486 by
+  81.540 um at 82.026, 82.080), whose pins then stand 0.27 um from the
+  block's pins. It is run only when the abstract obstructs a band inside
+  the notch.
+
+Besides the tools' own results, the trial measures the branch unit's
+overlap with the block's outline and with its obstructions, and counts
+the pins that lie under a block obstruction and the nets whose guides
+touch both pins. ``scripts/parent_summary.py`` turns the logs into one
+``PARENT`` line a finding. A finding does not fail make. A trial that
+does not finish, or a missing or unparsed line, does, and the script is
+shown failing on ``tests/cases/parent_trial_no_route.log``, a trial log
+without its ``GRT-0014`` line.
+
+Results
+~~~~~~~
+
+We ran the trial on a copy of run rel-1's build, on rel-1's abstract. As a
+preview of the next release we also ran it (``make parent-trial
+PARENT=build/parent_trial/next PARENT_LEF=...``) on a copy of rel-1's
+abstract whose obstructions were cut back by hand to the notch's edges. No
+other line of that copy differs from rel-1's.
+
+=====================================  ===============  ===============  =================
+finding                                kit tech LEF     OVERLAP copy     preview, either
+=====================================  ===============  ===============  =================
+block outline                          bounding box     the L            as rel-1
+branch unit over the outline           6,688.5 um2      0                as rel-1
+``check_placement``, in the notch      passes           passes           passes
+``check_placement``, control on the L  passes           passes           passes
+branch unit over block obstructions    44.1 um2 a       44.1 um2 a       none
+                                       layer, M1 to M8  layer, M1 to M8
+branch pins under block obstructions   21 of 21         21 of 21         0 of 21
+global route, in the notch             0 of 21 nets,    0 of 21 nets,    0 of 21 nets,
+                                       overflow 0       overflow 0       overflow 0
+nets connected by abutment             21 of 21         21 of 21         21 of 21
+global route, set back                 21 of 21 nets,   21 of 21 nets,   not run
+                                       overflow 0       overflow 0
+set-back bridges under obstructions    21 of 21         21 of 21         not run
+=====================================  ===============  ===============  =================
+
+On the kit's technology LEF, OpenROAD reads the abstract with::
+
+   [WARNING ODB-0176] error: undefined layer (OVERLAP) referenced
+
+and the block's outline is its whole bounding box, notch included. On the
+``OVERLAP`` copy the footprint is kept and the branch unit touches the L
+only along the notch's edges.
+
+``check_placement`` printed no message and passed every placement, the
+control included, with the branch unit covering 6,688.5 um2 of the L. It
+does not check one block against another, so its pass says nothing about
+the notch on either technology LEF.
+
+The global router routed none of the 21 nets. Each branch-unit pin ends on
+y = 81.810 where the block's pin begins, so the database takes every net
+as connected by abutment and the router leaves it out::
+
+   Total                0             0            0.00%             0 /  0 /  0
+   [INFO GRT-0014] Routed nets: 0
+
+On rel-1's abstract the branch unit's lower 0.27 um lies on the band that
+the abstract obstructs on M1 to M8, and its pins lie wholly under the
+block's M5 obstruction. The band holds the block's own rails and routes
+(Outline), so this placement is not legal, whatever the tools report.
+
+Set back to the clear corner, the unit clears the band, and the router
+routes every net on M5 with no overflow::
+
+   M5                  42            21           50.00%             0 /  0 /  0
+   [INFO GRT-0014] Routed nets: 21
+
+Its resource report gives M5 no original resources and 42 derated ones,
+so the room it used is room it added itself beside the pins. Every 0.27 um
+bridge between the pins lies under the block's M5 obstruction, where a
+detailed router would see a short (not tried).
+
+On the preview the branch unit clears the block's obstructions in the
+notch and its pins abut the block's with no obstruction over them.
+
+Workarounds
+~~~~~~~~~~~
+
+- The footprint lost on the kit's LEF (``ODB-0176``): the parent reads the
+  technology LEF with the three ``OVERLAP`` lines enabled, as ``make
+  handoff`` does for its checks.
+- ``check_placement`` passing blocks that overlap: the parent must check
+  its blocks against the ``OVERLAP`` footprints with a script of its own,
+  like the trial's outline measure, because neither technology LEF makes
+  ``check_placement`` do it.
+- The branch unit on rel-1's obstructed band: with release 1.0 the parent
+  must keep the branch unit out of the band, at the clear corner, and it
+  can't reach the block's pins there without crossing the abstract's M5
+  obstruction. The parent needs either the next release, whose obstructions
+  stop at the notch's edges, or an abstract of release 1.0 with the pins'
+  M5 tracks open in the band after the layout has been checked clear there.
+- Nets joined by abutment, which global route leaves out: the parent must
+  check those joints by DRC and LVS of the joined layout, since the router
+  does not see them.
+
+Not tried: detailed routing or pin access in the parent, DRC and LVS of the
+joined layout, the parent's standard cells in the notch (which
+``check_placement`` may judge against the block's bounding box), the
+block's real metal in the band on the pins' tracks, the branch unit's
+supplies, and an abstract actually written by the next release.
+
 Figures
 -------
 
