@@ -5,11 +5,12 @@
 PARENT = $(BUILD)/parent_trial
 PARENT_LEF ?= $(HANDOFF)/rename_stage.lef
 PARENT_TECHS = kit overlap
-PARENT_SCRIPTS = scripts/parent_views.py flow/parent_trial.tcl scripts/parent_summary.py tests/cases/parent_trial_no_route.log
+PARENT_SCRIPTS = scripts/parent_views.py flow/parent_trial.tcl scripts/parent_summary.py tests/cases/parent_trial_no_route.log \
+	tests/cases/parent_trial_no_inset_guides.log
 PARENT_PORTS = $(shell printf '%s\n' 'source flow/settings.tcl' \
 	'foreach {name side patterns} $$port_groups { if {$$side eq "notch_south"} { puts $$patterns } }' | tclsh)
 PARENT_TRIAL_ENV = BLOCK=rename_stage BLOCK_LEF=$(PARENT_LEF) BRANCH_LEF=$(PARENT)/branch_unit.lef \
-	SETBACK_LEF=$(PARENT)/branch_setback.lef NETLIST=$(PARENT)/parent.v TOP=parent
+	SETBACK_LEF=$(PARENT)/branch_setback.lef INSET_LEF=$(PARENT)/branch_inset.lef NETLIST=$(PARENT)/parent.v TOP=parent
 
 .PHONY: parent-trial
 parent-trial: $(PARENT)/summary.txt
@@ -22,13 +23,15 @@ $(PARENT)/inputs.sha: $(HANDOFF_WORK)/checks.txt $(PARENT_LEF) $(PARENT_SCRIPTS)
 $(PARENT)/summary.txt: $(PARENT)/inputs.sha
 	@rm -rf $(foreach tech,$(PARENT_TECHS),$(PARENT)/$(tech))
 	$(PYTHON_EXE) scripts/parent_views.py $(PARENT_LEF) $(PARENT)/branch_unit.lef $(PARENT)/parent.v \
-		--setback-lef $(PARENT)/branch_setback.lef --ports $(PARENT_PORTS) > $(PARENT)/views.log || { cat $(PARENT)/views.log; exit 1; }
+		--setback-lef $(PARENT)/branch_setback.lef --inset-lef $(PARENT)/branch_inset.lef --ports $(PARENT_PORTS) > $(PARENT)/views.log || { cat $(PARENT)/views.log; exit 1; }
 	$(call openroad,flow/parent_trial.tcl,$(PARENT)/kit/trial.log,TECH_LEF=$(KIT_TECH_LEF) $(PARENT_TRIAL_ENV) WORK=$(PARENT)/kit)
 	$(call openroad,flow/parent_trial.tcl,$(PARENT)/overlap/trial.log,TECH_LEF=$(HANDOFF_WORK)/tech_overlap.lef $(PARENT_TRIAL_ENV) WORK=$(PARENT)/overlap)
 	$(PYTHON_EXE) scripts/parent_summary.py --views $(PARENT)/views.log \
 		$(foreach tech,$(PARENT_TECHS),--log $(tech)=$(PARENT)/$(tech)/trial.log) > $(PARENT)/summary.log || { cat $(PARENT)/summary.log; exit 1; }
 	if $(PYTHON_EXE) scripts/parent_summary.py --views $(PARENT)/views.log --log kit=tests/cases/parent_trial_no_route.log \
 		> $(PARENT)/broken.log; then echo "FAIL parent_summary.py passed a trial log without a GRT-0014 line"; exit 1; fi
-	@{ grep -h "^PARENT" $(PARENT)/summary.log; grep -h "^FAIL" $(PARENT)/broken.log | sed 's/^/BROKEN /'; } | tee $@.next
-	@grep -q "^BROKEN" $@.next || { echo "FAIL parent_summary.py printed no FAIL line on the bad log"; exit 1; }
+	if $(PYTHON_EXE) scripts/parent_summary.py --views $(PARENT)/views.log --log kit=tests/cases/parent_trial_no_inset_guides.log \
+		> $(PARENT)/broken_inset.log; then echo "FAIL parent_summary.py passed a trial log without the inset's guide line"; exit 1; fi
+	@{ grep -h "^PARENT" $(PARENT)/summary.log; grep -h "^FAIL" $(PARENT)/broken.log $(PARENT)/broken_inset.log | sed 's/^/BROKEN /'; } | tee $@.next
+	@test $$(grep -c "^BROKEN" $@.next) -eq 2 || { echo "FAIL parent_summary.py printed no FAIL line on a bad log"; exit 1; }
 	@mv $@.next $@

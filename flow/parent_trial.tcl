@@ -9,6 +9,7 @@ read_lef $env(BLOCK_LEF)
 puts "TRIAL read $env(BLOCK) end"
 read_lef $env(BRANCH_LEF)
 read_lef $env(SETBACK_LEF)
+read_lef $env(INSET_LEF)
 read_verilog $env(NETLIST)
 link_design $env(TOP)
 
@@ -56,6 +57,34 @@ proc touches {box other} {
     lassign $box x0 y0 x1 y1
     lassign $other u0 v0 u1 v1
     expr {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1}
+}
+
+proc clipped {box other} {
+    lassign $box x0 y0 x1 y1
+    lassign $other u0 v0 u1 v1
+    list [expr {max($x0, $u0)}] [expr {max($y0, $v0)}] [expr {min($x1, $u1)}] [expr {min($y1, $v1)}]
+}
+
+# The gcells a box touches, as one box on the global router's grid
+proc gcells_of {box} {
+    global block
+    set grid [$block getGCellGrid]
+    lassign $box x0 y0 x1 y1
+    set span {}
+    foreach {low high lines} [list $x0 $x1 [$grid getGridX] $y0 $y1 [$grid getGridY]] {
+        set first [lindex $lines 0]
+        set last {}
+        foreach line $lines {
+            if {$line <= $low} { set first $line }
+            if {$line >= $high && $last eq {}} { set last $line }
+        }
+        lappend span $first $last
+    }
+    lassign $span gx0 gx1 gy0 gy1
+    set die [$block getDieArea]
+    if {$gx1 eq {}} { set gx1 [$die xMax] }
+    if {$gy1 eq {}} { set gy1 [$die yMax] }
+    list $gx0 $gy0 $gx1 $gy1
 }
 
 # DIE
@@ -153,13 +182,56 @@ proc try_placement {label master_name x y {route 1}} {
         incr reached $touched
     }
     puts "TRIAL $label guides reach $reached of [llength [$block getNets]] nets"
+
+    # The gcell that holds a block pin straddles the notch's edge, so its guides always lie partly
+    # over the L. Only guide area beyond that gcell means the router went through the block.
+    set over_nets 0
+    set over_area 0.0
+    set beyond_nets 0
+    set beyond_area 0.0
+    set layers {}
+    foreach net [$block getNets] {
+        set block_pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $block_inst} { continue }
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach box [$mpin getGeometry] { lappend block_pins [gcells_of [placed $block_inst $box]] }
+            }
+        }
+        set over 0.0
+        set beyond 0.0
+        foreach guide [$net getGuides] {
+            set box [placed_guide $guide]
+            set shared [shared_area $box $::block_l]
+            if {$shared <= 0} { continue }
+            set layer [[$guide getLayer] getName]
+            if {$layer ni $layers} { lappend layers $layer }
+            set inside 0.0
+            foreach gcell $block_pins { set inside [expr {$inside + [shared_area [clipped $box $gcell] $::block_l]}] }
+            set over [expr {$over + $shared}]
+            set beyond [expr {$beyond + max(0.0, $shared - $inside)}]
+        }
+        if {$over > 0} { incr over_nets }
+        if {$beyond > 1e-6} { incr beyond_nets }
+        set over_area [expr {$over_area + $over}]
+        set beyond_area [expr {$beyond_area + $beyond}]
+    }
+    puts [format "TRIAL %s guides over the L %d nets %.2f um2 on {%s}, beyond the block pins' gcells %d nets %.2f um2" \
+        $label $over_nets $over_area [lsort $layers] $beyond_nets $beyond_area]
 }
 
 # PLACEMENTS
 # The control stands the branch unit on the L, where any placement check must fail.
-set notch_x [expr {$width - [microns [[[ord::get_db] findMaster branch_unit] getWidth]]}]
-set notch_y [expr {$height - [microns [[[ord::get_db] findMaster branch_unit] getHeight]]}]
+set branch_master [[ord::get_db] findMaster branch_unit]
+set notch_x [expr {$width - [microns [$branch_master getWidth]]}]
+set notch_y [expr {$height - [microns [$branch_master getHeight]]}]
 set setback [[ord::get_db] findMaster branch_unit_setback]
+
+# The L is the die less the notch, whether or not the technology keeps the OVERLAP footprint.
+set corner_x [expr {[$block_master getWidth] - [$branch_master getWidth]}]
+set corner_y [expr {[$block_master getHeight] - [$branch_master getHeight]}]
+set block_l [list [list 0 0 [$block_master getWidth] $corner_y] [list 0 $corner_y $corner_x [$block_master getHeight]]]
+
 try_placement notch branch_unit $notch_x $notch_y
 try_placement control branch_unit 0 0 0
 if {[$setback getWidth] < [[$branch_inst getMaster] getWidth] || [$setback getHeight] < [[$branch_inst getMaster] getHeight]} {
@@ -168,4 +240,5 @@ if {[$setback getWidth] < [[$branch_inst getMaster] getWidth] || [$setback getHe
 } else {
     puts "TRIAL setback none"
 }
+try_placement inset branch_unit_inset $notch_x $notch_y
 puts "TRIAL done"

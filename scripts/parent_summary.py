@@ -67,12 +67,19 @@ def routed(lines, label):
             "nets": int(reach.group(2)), "warnings": [code for code in errors if code != "GRT-0300"]}
 
 
+def over_block(lines, label):
+    match = find(lines, rf"TRIAL {label} guides over the L (\d+) nets (\S+) um2 on \{{(.*)\}}, beyond the block "
+                 r"pins' gcells (\d+) nets (\S+) um2$", f"guides over the L line of {label}")
+    return {"nets": int(match.group(1)), "area": float(match.group(2)), "layers": match.group(3).split(),
+            "beyond_nets": int(match.group(4)), "beyond_area": float(match.group(5))}
+
+
 def layer_span(layers):
     return f"{layers[0]} to {layers[-1]}" if len(layers) > 1 else layers[0]
 
 
 # ONE TECHNOLOGY LEF
-def summarize(tech, path, setback):
+def summarize(tech, path, setback, inset):
     lines = [line.rstrip("\n") for line in open(path)]
     if "TRIAL done" not in lines or any(line.startswith("Error:") for line in lines):
         error = next((line for line in lines if line.startswith("Error:")), "no 'TRIAL done' line")
@@ -109,6 +116,22 @@ def summarize(tech, path, setback):
                      f"{route['overflow']}, {route['routed']} of {shifted['pins']} nets routed, guides reach both pins "
                      f"of {route['reached']}, {shifted['bridged']} of {shifted['pins']} bridges under the block's "
                      f"obstruction")
+
+    shifted, route, over = placement(lines, "inset"), routed(lines, "inset"), over_block(lines, "inset")
+    area, layers = shifted["obstruction"]
+    lying = f"on the block's obstructions on {layer_span(layers)}" if layers else "clear of the block's obstructions"
+    found.append(f"{head} pins inset {inset}: check_placement {shifted['placement']}, the branch unit {lying}, "
+                 f"global route overflow {route['overflow']}, {route['routed']} of {shifted['pins']} nets routed, "
+                 f"{shifted['abutted']} connected by abutment, guides reach both pins of {route['reached']}, "
+                 f"{shifted['bridged']} of {shifted['pins']} channels under the block's obstruction"
+                 + (f", {' '.join(route['warnings'])}" if route["warnings"] else ""))
+    if not over["nets"]:
+        where = "no guide over the L"
+    else:
+        where = (f"guides over the L for {over['nets']} nets ({over['area']:.2f} um2 on {layer_span(over['layers'])}), "
+                 + (f"{over['beyond_nets']} of them beyond the block pins' gcells ({over['beyond_area']:.2f} um2)"
+                    if over["beyond_nets"] else "all inside the block pins' gcells"))
+    found.append(f"{head} pins inset {inset}: {where}")
     return found
 
 
@@ -122,10 +145,11 @@ def main():
         views = [line.rstrip("\n") for line in open(args.views)]
         unit = find(views, r"VIEWS branch unit (.*)$", "branch unit line in the views log").group(1)
         setback = find(views, r"VIEWS clear corner \S+ \S+, set back by (\S+ x \S+ um)$", "set-back line").group(1)
+        inset = find(views, r"VIEWS inset pins (\S+ um) inside the south edge", "inset line in the views log").group(1)
         found = [f"PARENT branch unit {unit}"]
         for entry in args.log:
             tech, _, path = entry.partition("=")
-            found.extend(summarize(tech, path, setback))
+            found.extend(summarize(tech, path, setback, inset))
     except (OSError, Unparsed) as error:
         print(f"FAIL parent trial: {error}")
         return 1

@@ -7,6 +7,7 @@ import sys
 EDGE = 0.001  # um
 OBSTRUCTED = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8"]
 PIN_CLEARANCE = 0.27  # um of the south edge left free on the pins' layers
+INSET = 0.5  # um from the south edge to the inset variant's pins
 
 
 def number(value):
@@ -85,7 +86,7 @@ def clear_corner(notch, boxes):
 
 
 # BRANCH UNIT AND PARENT NETLIST
-def branch_lef(name, box, pins, source):
+def branch_lef(name, box, pins, source, inset=0.0):
     x0, y0, x1, y1 = box
     width, height = x1 - x0, y1 - y0
     opposite = {"INPUT": "OUTPUT", "OUTPUT": "INPUT", "INOUT": "INOUT"}
@@ -100,13 +101,14 @@ def branch_lef(name, box, pins, source):
         pin_layers.add(data["layer"])
         lines += [f"  PIN {pin}\n", f"    DIRECTION {opposite[data['direction']]} ;\n", "    USE SIGNAL ;\n",
                   "    PORT\n", f"      LAYER {data['layer']} ;\n",
-                  f"        {rect((left - x0, 0, right - x0, length))}\n", "    END\n", f"  END {pin}\n"]
+                  f"        {rect((left - x0, inset, right - x0, inset + length))}\n", "    END\n", f"  END {pin}\n"]
 
     # The body is obstructed on every signal layer. On the pins' layers a strip along the south edge
-    # stays free, because a wire that reaches a pin from the south must land on it there.
+    # stays free, because a wire that reaches a pin from the south must land on it there. Inset pins
+    # keep the same clearance above their foot, so the strip also holds the channel below them.
     lines.append("  OBS\n")
     for layer in OBSTRUCTED:
-        bottom = PIN_CLEARANCE if layer in pin_layers else 0
+        bottom = inset + PIN_CLEARANCE if layer in pin_layers else 0
         lines += [f"    LAYER {layer} ;\n", f"      {rect((0, bottom, width, height))}\n"]
     lines += ["  END\n", f"END {name}\n\n", "END LIBRARY\n"]
     return "".join(lines)
@@ -145,6 +147,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--ports", nargs="+", required=True, help="patterns of the block's branch-unit pins")
     parser.add_argument("--setback-lef", help="a branch unit cut back to the notch's clear corner")
+    parser.add_argument("--inset-lef", help="a branch unit the notch's size with its pins inside its south edge")
     parser.add_argument("--block", default="rename_stage")
     parser.add_argument("--branch", default="branch_unit")
     parser.add_argument("--top", default="parent")
@@ -169,6 +172,7 @@ def main():
         source = args.block_lef.rsplit("/", 1)[-1]
         lef = branch_lef(args.branch, notch, chosen, source)
         setback = branch_lef(f"{args.branch}_setback", (*clear, notch[2], notch[3]), chosen, source)
+        inset = branch_lef(f"{args.branch}_inset", notch, chosen, source, INSET)
         netlist = parent_netlist(args.top, args.block, "u_block", args.branch, "u_branch", sorted(chosen), source)
     except (OSError, ValueError) as error:
         print(f"FAIL parent views: {error}")
@@ -179,12 +183,18 @@ def main():
     if args.setback_lef:
         with open(args.setback_lef, "w") as handle:
             handle.write(setback)
+    if args.inset_lef:
+        with open(args.inset_lef, "w") as handle:
+            handle.write(inset)
     with open(args.netlist, "w") as handle:
         handle.write(netlist)
     print(f"VIEWS branch unit for {source}, {number(notch[2] - notch[0])} x {number(notch[3] - notch[1])} um "
           f"at {number(notch[0])} {number(notch[1])}, {len(chosen)} pins on {', '.join(layers)}")
     print(f"VIEWS clear corner {number(clear[0])} {number(clear[1])}, set back by "
           f"{number(clear[0] - notch[0])} x {number(clear[1] - notch[1])} um")
+    if args.inset_lef:
+        print(f"VIEWS inset pins {number(INSET)} um inside the south edge, {', '.join(layers)} open up to "
+              f"{number(INSET + PIN_CLEARANCE)} um")
     return 0
 
 
