@@ -218,6 +218,18 @@ proc try_placement {label master_name x y {route 1}} {
     }
     puts [format "TRIAL %s guides over the L %d nets %.2f um2 on {%s}, beyond the block pins' gcells %d nets %.2f um2" \
         $label $over_nets $over_area [lsort $layers] $beyond_nets $beyond_area]
+
+    # Gcell size and the guides of the first net
+    set grid [$block getGCellGrid]
+    lassign [$grid getGridX] x0 x1
+    lassign [$grid getGridY] y0 y1
+    set net [$block findNet [lindex [lsort [lmap net [$block getNets] { $net getName }]] 0]]
+    set boxes {}
+    foreach guide [$net getGuides] {
+        lappend boxes [[$guide getLayer] getName] {*}[lmap value [placed_guide $guide] { format %.3f [microns $value] }]
+    }
+    puts [format "TRIAL %s gcells %.3f x %.3f um, guides of %s: %s" $label [microns [expr {$x1 - $x0}]] \
+        [microns [expr {$y1 - $y0}]] [$net getName] $boxes]
 }
 
 # PLACEMENTS
