@@ -354,7 +354,7 @@ block pin to the branch-unit pin of the same name.
 places the block at the origin (R0, fixed) and the branch unit at (81.756,
 81.810) (fixed), and runs ``check_placement`` and then ``global_route
 -verbose`` on M2 to M7 with a congestion report. It does this once on the
-kit's technology LEF and once on the copy with ``OVERLAP`` enabled. Two
+kit's technology LEF and once on the copy with ``OVERLAP`` enabled. Three
 more placements show what the tools judge:
 
 - a control, the branch unit at the origin on top of the L, which any
@@ -362,22 +362,35 @@ more placements show what the tools judge:
 - a set-back, a branch unit cut down to the notch's clear corner (81.486 by
   81.540 um at 82.026, 82.080), whose pins then stand 0.27 um from the
   block's pins. It is run only when the abstract obstructs a band inside
-  the notch.
+  the notch;
+- an inset, a branch unit of the same size at the same place whose pins
+  stand 0.5 um inside its south edge on the same M5 tracks (y = 82.310 to
+  82.510). Its M5 obstruction starts 0.27 um above the pins' foot, at
+  0.77 um, so the channel between the two sets of pins is open on M5 inside
+  the unit. Its nets are not joined by abutment, and global route must
+  plan each of them.
 
 Besides the tools' own results, the trial measures the branch unit's
 overlap with the block's outline and with its obstructions, and counts
 the pins that lie under a block obstruction and the nets whose guides
-touch both pins. ``scripts/parent_summary.py`` turns the logs into one
-``PARENT`` line a finding. A finding does not fail make. A trial that
-does not finish, or a missing or unparsed line, does, and the script is
-shown failing on ``tests/cases/parent_trial_no_route.log``, a trial log
-without its ``GRT-0014`` line.
+touch both pins. For the inset it also adds up the guide area over the L.
+The global router's gcell that holds a block pin straddles the notch's
+edge, so its guides always lie partly over the L. Only guide area beyond
+that gcell would mean that the router reached the pin from inside the
+block, and that area is counted separately.
+
+``scripts/parent_summary.py`` turns the logs into one ``PARENT`` line a
+finding. A finding does not fail make. A trial that does not finish, or a
+missing or unparsed line, does. The script is shown failing on two trial
+logs in ``tests/cases``: ``parent_trial_no_route.log`` lacks its
+``GRT-0014`` line, and ``parent_trial_no_inset_guides.log`` lacks the
+inset's guide line.
 
 Results
 ~~~~~~~
 
 We ran the trial on a copy of run rel-1's build, on rel-1's abstract. As a
-preview of the next release we also ran it (``make parent-trial
+preview of a later release we also ran it (``make parent-trial
 PARENT=build/parent_trial/next PARENT_LEF=...``) on a copy of rel-1's
 abstract whose obstructions were cut back by hand to the notch's edges. No
 other line of that copy differs from rel-1's.
@@ -398,6 +411,16 @@ nets connected by abutment             21 of 21         21 of 21         21 of 2
 global route, set back                 21 of 21 nets,   21 of 21 nets,   not run
                                        overflow 0       overflow 0
 set-back bridges under obstructions    21 of 21         21 of 21         not run
+``check_placement``, inset             passes           passes           passes
+inset unit over block obstructions     44.1 um2 a       44.1 um2 a       none
+                                       layer, M1 to M8  layer, M1 to M8
+global route, inset                    21 of 21 nets,   21 of 21 nets,   21 of 21 nets,
+                                       overflow 0       overflow 0       overflow 0
+inset nets connected by abutment       0 of 21          0 of 21          0 of 21
+inset guides over the L                21 nets,         21 nets,         21 nets,
+                                       3.59 um2, M5     3.59 um2, M5     3.59 um2, M5
+inset guides beyond the pins' gcells   0                0                0
+inset channels under obstructions      21 of 21         21 of 21         0 of 21
 =====================================  ===============  ===============  =================
 
 On the kit's technology LEF, OpenROAD reads the abstract with::
@@ -413,9 +436,10 @@ control included, with the branch unit covering 6,688.5 um2 of the L. It
 does not check one block against another, so its pass says nothing about
 the notch on either technology LEF.
 
-The global router routed none of the 21 nets. Each branch-unit pin ends on
-y = 81.810 where the block's pin begins, so the database takes every net
-as connected by abutment and the router leaves it out::
+The global router routed none of the 21 nets of the abutting branch unit.
+Each branch-unit pin ends on y = 81.810 where the block's pin begins, so
+the database takes every net as connected by abutment and the router
+leaves it out::
 
    Total                0             0            0.00%             0 /  0 /  0
    [INFO GRT-0014] Routed nets: 0
@@ -439,6 +463,50 @@ detailed router would see a short (not tried).
 On the preview the branch unit clears the block's obstructions in the
 notch and its pins abut the block's with no obstruction over them.
 
+Inset pins
+~~~~~~~~~~
+
+With its pins 0.5 um inside its edge, no net of the branch unit is joined
+by abutment, and global route plans all 21 on M5 alone. The four runs
+printed the same lines::
+
+   M5         Vertical            0            42          0.00%
+   M5                  42            21           50.00%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 23 um
+   [INFO GRT-0014] Routed nets: 21
+   TRIAL inset guides over the L 21 nets 3.59 um2 on {M5}, beyond the block pins' gcells 0 nets 0.00 um2
+   TRIAL inset gcells 0.570 x 0.570 um, guides of br_ckpt_id[0]: M5 85.500 81.510 86.070 82.650
+
+Each net has one M5 guide two gcells high on its pin track. Its lower gcell
+holds the block's pin and reaches 0.30 um into the L (0.171 um2 a net,
+3.59 um2 for 21). No guide goes beyond that gcell or uses another layer,
+so the router reached every block pin from the notch and not through the
+block. M5 was the only layer that had to be opened for this.
+
+The result does not tell rel-1's abstract from the preview. The gcells are
+coarser than both the 0.27 um band and the 0.5 um channel, and in both
+abstracts every gcell of the die holds an obstruction on every layer, the
+two gcells of each channel included. The router reports no original
+resources on any layer and routes on the one M5 track that it adds at
+each macro pin (42 for 21 nets), as in the set-back. On rel-1's abstract
+the lower 0.27 um of every channel still lies under the block's M5
+obstruction, and the inset unit lies on the band as the abutting one
+does. On the preview the channels are open.
+
+What the parent needs
+~~~~~~~~~~~~~~~~~~~~~
+
+- A branch unit whose pins stand inside its edge on the block's M5 tracks,
+  with M5 open between its edge and the pins, as the inset unit has. Its
+  nets are then routed rather than joined by abutment, and 0.5 um is
+  enough for global route.
+- An abstract whose obstructions stop at the notch's edges, as in the
+  preview. With rel-1's abstract the inset unit stands on the band and
+  every channel crosses the block's M5 obstruction, which global route
+  does not see at its gcell size.
+- A detailed route of the channels, because only that checks the 0.5 um
+  wires against the obstructions (not tried).
+
 Workarounds
 ~~~~~~~~~~~
 
@@ -452,18 +520,19 @@ Workarounds
 - The branch unit on rel-1's obstructed band: with release 1.0 the parent
   must keep the branch unit out of the band, at the clear corner, and it
   can't reach the block's pins there without crossing the abstract's M5
-  obstruction. The parent needs either the next release, whose obstructions
+  obstruction. The parent needs either a later release whose obstructions
   stop at the notch's edges, or an abstract of release 1.0 with the pins'
   M5 tracks open in the band after the layout has been checked clear there.
-- Nets joined by abutment, which global route leaves out: the parent must
-  check those joints by DRC and LVS of the joined layout, since the router
-  does not see them.
+- Nets joined by abutment, which global route leaves out: the parent
+  insets the branch unit's pins as above. A parent that keeps abutting
+  pins must check those joints by DRC and LVS of the joined layout, since
+  the router does not see them.
 
 Not tried: detailed routing or pin access in the parent, DRC and LVS of the
-joined layout, the parent's standard cells in the notch (which
-``check_placement`` may judge against the block's bounding box), the
-block's real metal in the band on the pins' tracks, the branch unit's
-supplies, and an abstract actually written by the next release.
+joined layout, other insets than 0.5 um, the parent's standard cells in the
+notch (which ``check_placement`` may judge against the block's bounding
+box), the block's real metal in the band on the pins' tracks, the branch
+unit's supplies, and an abstract actually written by a later release.
 
 Figures
 -------
