@@ -151,10 +151,10 @@ include flow/parent_trial.mk
 .PHONY: signoff own-checks
 signoff: $(FINAL)/rename_stage.gds
 	@status=0; \
-	$(MAKE) -k --no-print-directory final congestion scan-shift own-checks handoff-figures > $(BUILD)/signoff_parts.log 2>&1 & parts=$$!; \
+	$(MAKE) -k --no-print-directory final congestion scan-shift own-checks handoff handoff-figures > $(BUILD)/signoff_parts.log 2>&1 & parts=$$!; \
 	$(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/full $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	wait $$parts || { status=1; tail -40 $(BUILD)/signoff_parts.log; }; \
-	grep -h "^PASS\|^FAIL\|^CUT\|^CHECK\|^XCHECK\|^SLVT\|^CONGESTION\|^TIMING\|^CLOCK\|^VIEW" $(BUILD)/signoff_parts.log; \
+	grep -h "^PASS\|^FAIL\|^CUT\|^CHECK\|^XCHECK\|^SLVT\|^CONGESTION\|^TIMING\|^CLOCK\|^VIEW\|^PARENT\|^ARCS" $(BUILD)/signoff_parts.log; \
 	exit $$status
 
 own-checks: $(FINAL)/done.txt

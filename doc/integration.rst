@@ -425,9 +425,9 @@ view whose rising hold arc of ``dec_uop[15]`` is 10 ps short
 failure to name that arc. ``check_withdrawn.sh`` fails on
 ``tests/cases/withdrawn_macro.v`` (``make test-checks``).
 
-Not run on the views: no parent floorplan, placement or routing used the
-abstract, and no parent was timed through the views against its own flat
-timing. The parent netlist above had two outputs and served only to see
+Not run on the views: the parent placement trial (next section) places
+the abstract and routes it globally, but no parent was routed in detail or
+timed through the views against its own flat timing. The parent netlist above had two outputs and served only to see
 how OpenSTA loads an output pin. The comparison covers the arcs from
 ``clk`` to and from the ports at the SDC's load. It does not cover the
 clock-to-output tables at other loads, the output transition tables, the
