@@ -50,8 +50,12 @@ close $handle
 
 # ABSTRACT
 # The abstract covers each used layer with one obstruction over the whole die, notch included. The
-# obstructions are cut back to the L so that the top can route through the notch.
-foreach obstruction [[ord::get_db_block] getObstructions] { odb::dbObstruction_destroy $obstruction }
+# obstructions are cut back to the L so that the top can route through the notch. Those that
+# initialize_floorplan made over the notch of the L are reserved to the tool and stay, and the cut
+# drops them.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {![$obstruction isSystemReserved]} { odb::dbObstruction_destroy $obstruction }
+}
 write_abstract_lef $output/rename_stage.lef
 set notch [lmap value [notch_box] { microns $value }]
 lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
