@@ -8,7 +8,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 # Layers missing from the kit's map are numbered by the DEF reader when the GDS is streamed, and the
-# placement blockage that marks the notch comes out as 31/0.
+# placement blockage that marks the notch of a rectangular die comes out as 31/0.
 NOTCH_LAYER = db.LayerInfo(31, 0)
 MACRO_LAYER = db.LayerInfo(1000, 0)
 OUTLINE_LAYER = db.LayerInfo(1001, 0)
@@ -82,11 +82,18 @@ def main():
     if die_layer is None or top.shapes(die_layer).is_empty():
         print(f"FAIL {args.top} has no die area on {layers['DIEAREA']}")
         return 1
-    if notch_layer is None or top.shapes(notch_layer).is_empty():
+    die = db.Region(top.shapes(die_layer))
+
+    # An L-shaped die is its own outline, and the notch is drawn as the bounding box less the die.
+    # A rectangular die needs the notch's placement blockage.
+    if not die.is_box():
+        notch = db.Region(die.bbox()) - die
+        top.shapes(layout.layer(NOTCH_LAYER)).insert(notch)
+    elif notch_layer is None or top.shapes(notch_layer).is_empty():
         print(f"FAIL {args.top} has no notch on {NOTCH_LAYER}")
         return 1
-    die = db.Region(top.shapes(die_layer))
-    notch = db.Region(top.shapes(notch_layer))
+    else:
+        notch = db.Region(top.shapes(notch_layer))
     top.shapes(layout.layer(OUTLINE_LAYER)).insert(die - notch)
     die_box = die.bbox().to_dtype(layout.dbu)
 
