@@ -12,7 +12,11 @@ Figures are from run rel-1, the release run named in the README. Those of
 the views come from ``make handoff`` on its final stage, the others from its
 signoff run. They stand in one table at the end, beside those of the
 earlier run full-1 (``runs/index.rst``). rel-1 reproduced run full-2's
-final database, so its figures are full-2's too.
+final database, so its figures are full-2's too. rel-1's die is the
+bounding rectangle. The Outline section describes the L-shaped die that the
+flow has drawn since, which run rel-2 routed but did not sign off (one hold
+path at FF, ``runs/rel2.rst``), so the figures here stay rel-1's until the
+L is signed off.
 
 Views
 -----

@@ -179,3 +179,13 @@ standard cells, taps and macros.
      - 0
      - 10,635
      - ``release.rst``
+   * - rel-2
+     - 5e40123
+     - whole signoff run on the L-shaped die: SIGNOFF FAIL on one hold endpoint
+     - +10.3
+     - 0.0
+     - -0.4 (FF)
+     - 0
+     - 0
+     - 10,647
+     - ``rel2.rst``

@@ -140,3 +140,131 @@ DRC                         0 judged markers on 58 of 289 windows; 40,480
 The worst setup path at SS runs from ``dispatch_cluster[1]_reg`` to
 ``alloc_preference[6]_reg``; the worst hold path at every corner from
 ``scan_in[6]`` to ``alloc_payload[68]_reg/SI``.
+
+Release 1.0 figures
+-------------------
+
+Release 1.0 is the rectangular die of commit bdb877b. ``git checkout
+bdb877b`` and ``make signoff THREADS=8 RELEASE=1`` in an empty build folder
+rebuild it, since every stage of rel-1 repeated run full-2 exactly at that
+thread count. The README's table of release 1.0, kept here as it stood:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - requirement
+     - measured
+     - run
+   * - throughput
+     - 6 micro-ops a cycle
+     - 6.000
+     - rel-1 (bench workload)
+   * - decode to dispatch latency
+     - at most 5 cycles
+     - 4 (5 for split groups)
+     - rel-1 (bench)
+   * - redirect to first renamed group
+     - at most 4 cycles
+     - 4, all 64 checkpoints restored
+     - rel-1 (bench restore)
+   * - bench, coverage, mutants
+     - signoff bars
+     - pass, two equivalent survivors
+     - rel-1
+   * - cells
+     - about 50,000 (planned 58,669, doc/specification.rst)
+     - 58,677 synthesized, 59,194 placed, 62,637 in the final database
+     - rel-1
+   * - starting utilization over the L
+     - 52%
+     - 52.1% after placement
+     - rel-1
+   * - core clock at SS with OCV
+     - 1.25 ns
+     - WNS -6.4 ps after placement, +2.4 ps after the tree, -2.5 ps at global route (-77.5 before repair), -11.3 ps routed and extracted, +13.9 ps after the ECO
+     - rel-1
+   * - hold after the tree
+     - met at SS and FF
+     - +17.7 ps at SS, +4.9 ps at FF
+     - rel-1
+   * - hold buffers
+     - fewer than 2,000
+     - 2,086 after the tree and 26 at global route (7,666 in full-1), by cause in runs/closure.rst
+     - rel-1
+   * - clock pin slew at TT
+     - at most 60 ps
+     - 30.5 ps after the tree
+     - rel-1
+   * - port registers against the register mean
+     - within 5% of the period
+     - 78.7 ps at SS after the tree (flow estimate); 97 over 50 ps routed, brought inside by 20 clock-buffer swaps in the ECO
+     - rel-1
+   * - global route
+     - no overflow
+     - 0 overflow (M2 58.9%, M3 58.3%)
+     - rel-1
+   * - static IR drop, flow estimate
+     - within 3%
+     - 2.09% (vectorless)
+     - rel-1
+   * - detailed routing
+     - no violations
+     - 0 markers (24,447 after the first pass), 1 h 44 min
+     - rel-1
+   * - setup, signoff
+     - met at every corner, both modes
+     - +15.5 ps at SS, +180.9 ps at TT, +258.8 ps at FF (func); shift +7.3 ns
+     - rel-1
+   * - hold, signoff
+     - met at every corner, both modes
+     - +4.8 ps at FF, +8.5 ps at TT, +17.6 ps at SS (func and shift)
+     - rel-1
+   * - DRC, LVS, routing
+     - signoff
+     - pass, 0 violations (40,480 stock-class markers not judged; ASAP7 has no antenna rules)
+     - rel-1
+   * - clocks, electrical
+     - signoff
+     - pass; port skew 58.6 ps (limit 62.5), clock-pin slew 37.7 ps, no slew or capacitance over the limits
+     - rel-1
+   * - static IR drop, signoff
+     - within 3%
+     - 2.17% (15.2 mV) on the workload
+     - rel-1
+   * - power on the workload
+     - reported
+     - 50.0 mW, 30.3 mW of it in the macros
+     - rel-1
+   * - die area
+     - at most 26,754 um2
+     - 26,754 um2 (163.512 x 163.620 um)
+     - rel-1
+   * - utilization over the L, final
+     - reported
+     - 54.4% (cells, taps, macros)
+     - rel-1
+   * - SLVT share, final
+     - at most 35%
+     - 1.6% of 62,637 cells (SLVT 1,012, RVT 2)
+     - rel-1
+   * - scan shift
+     - every chain
+     - pass on the placed and final netlists; fails on a cut chain
+     - rel-1
+   * - four-state run, final netlist
+     - no unknown control output
+     - pass
+     - rel-1
+   * - withdrawn shape absent
+     - none in netlist, DEF, GDS
+     - none
+     - rel-1
+   * - hand-off views
+     - checks pass
+     - LEF, netlist and Liberty pins agree; Liberty arcs within 1.3 ps of flat timing at SS
+     - rel-1
+   * - release bars
+     - ``signoff run --release``, nothing open
+     - SIGNOFF PASS, 29 checks passed, signoff/pending empty
+     - rel-1
