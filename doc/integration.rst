@@ -597,6 +597,16 @@ the lower 0.27 um of every channel still lies under the block's M5
 obstruction, and the inset unit lies on the band as the abutting one
 does. On the preview the channels are open.
 
+Run rel-2 made the trial on its own abstract, written from the L-shaped
+die, whose obstructions stop at the notch's edges. Its lines match the
+preview's: the branch unit clears the block's obstructions with 0 of its
+21 pins under them, the abutting pins are joined by abutment and not
+routed, and with the pins 0.5 um inside the unit global route routes 21 of
+21 nets with no overflow and no channel under the block's obstruction::
+
+   PARENT overlap tech: the branch unit clears the block's obstructions, 0 of 21 of its pins under them
+   PARENT overlap tech: pins inset 0.5 um: check_placement passes, the branch unit clear of the block's obstructions, global route overflow 0, 21 of 21 nets routed, 0 connected by abutment, guides reach both pins of 21, 0 of 21 channels under the block's obstruction
+
 What the parent needs
 ~~~~~~~~~~~~~~~~~~~~~
 
