@@ -160,7 +160,7 @@ outside the checkout.
 | `make power-sources` | signoff's IR feed points, from the placed design's microbump model |
 | `make test-checks` | the project's own checks on bad inputs |
 | `make pictures` | redraws the committed layout pictures `doc/layout.png` and `doc/layout_small.png` from the final GDS |
-| `make handoff` | the views for core integration in `$(BUILD)/handoff` with their checksums, after the checks of the views ([integration](doc/integration.rst)) |
+| `make handoff` | the views for core integration in `$(BUILD)/handoff` with their checksums, after the checks of the views, and the parent placement trial (`make parent-trial`) ([integration](doc/integration.rst)) |
 
 Every stage reruns when the content of its inputs changes, not their dates.
 Runs repeat exactly at a fixed `THREADS` (8 unless given).
