@@ -5,7 +5,7 @@
 PARENT = $(BUILD)/parent_trial
 PARENT_LEF ?= $(HANDOFF)/rename_stage.lef
 PARENT_TECHS = kit overlap
-PARENT_SCRIPTS = scripts/parent_views.py flow/parent_trial.tcl scripts/parent_summary.py tests/cases/parent_trial_no_route.log \
+PARENT_SCRIPTS = scripts/parent_views.py scripts/check_views.py flow/parent_trial.tcl scripts/parent_summary.py tests/cases/parent_trial_no_route.log \
 	tests/cases/parent_trial_no_inset_guides.log
 PARENT_PORTS = $(shell printf '%s\n' 'source flow/settings.tcl' \
 	'foreach {name side patterns} $$port_groups { if {$$side eq "notch_south"} { puts $$patterns } }' | tclsh)

@@ -34,15 +34,21 @@ def group_bits(bits, problems, source):
 
 
 # READERS
-def read_lef(path, macro):
+def macro_body(path, macro):
+    """The text of a LEF macro and its SIZE."""
     text = open(path).read()
     match = re.search(rf"^MACRO {re.escape(macro)}\n(.*?)^END {re.escape(macro)}\n", text, re.M | re.S)
     if not match:
-        raise ValueError(f"no MACRO {macro}")
+        raise ValueError(f"{path} has no MACRO {macro}")
     body = match.group(1)
     size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", body, re.M)
     if not size:
-        raise ValueError("no SIZE")
+        raise ValueError(f"{macro} has no SIZE")
+    return body, (float(size.group(1)), float(size.group(2)))
+
+
+def read_lef(path, macro):
+    body, size = macro_body(path, macro)
     pins = {}
     for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", body, re.M | re.S):
         name, block = pin.group(1), pin.group(2)
@@ -61,7 +67,7 @@ def read_lef(path, macro):
             raise ValueError(f"pin {name} has no direction or no shape")
         pins[name] = {"direction": direction.group(1).lower(), "use": use.group(1) if use else "SIGNAL",
                       "shapes": shapes}
-    return (float(size.group(1)), float(size.group(2))), pins
+    return size, pins
 
 
 def read_netlist(path, module):

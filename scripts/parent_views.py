@@ -4,6 +4,8 @@ import fnmatch
 import re
 import sys
 
+from check_views import macro_body
+
 EDGE = 0.001  # um
 OBSTRUCTED = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8"]
 PIN_CLEARANCE = 0.27  # um of the south edge left free on the pins' layers
@@ -20,14 +22,7 @@ def rect(box):
 
 # BLOCK ABSTRACT
 def read_block(path, macro):
-    text = open(path).read()
-    match = re.search(rf"^MACRO {re.escape(macro)}\n(.*?)^END {re.escape(macro)}\n", text, re.M | re.S)
-    if not match:
-        raise ValueError(f"{path} has no MACRO {macro}")
-    body = match.group(1)
-    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", body, re.M)
-    if not size:
-        raise ValueError(f"{macro} has no SIZE")
+    body, size = macro_body(path, macro)
     obstructions = {}
     section = re.search(r"^  OBS\n(.*?)^  END\n", body, re.M | re.S)
     layer = None
@@ -54,7 +49,7 @@ def read_block(path, macro):
             continue
         pins[name] = {"direction": direction.group(1), "layer": layer.group(1),
                       "box": tuple(float(value) for value in shapes[0])}
-    return (float(size.group(1)), float(size.group(2))), points, pins, obstructions
+    return size, points, pins, obstructions
 
 
 def notch_of(size, points):
