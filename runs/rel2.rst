@@ -67,9 +67,10 @@ The two workarounds of run ltrial-L stay:
 
       FAIL row ROW_298_3 at y 81.540: the rail at y 81.810 east of the notch is missing
 
-  With the row below the edge left out, ``pdngen`` on the L gave the same
-  grid as on the rectangle (25,298 VDD and 25,518 VSS shapes, with the same
-  checksum of their coordinates), so the workaround no longer changes the result.
+  With the row below the edge left out, ``pdngen`` run on the L gave the
+  same grid as run on the bounding rectangle (25,298 VDD and 25,518 VSS
+  shapes, with the same checksum of their coordinates), so the workaround
+  no longer changes the result.
 
 ``scripts/check_floorplan.tcl`` now also checks that no supply shape, pin
 shape or routed signal shape of the final database and its DEF lies over
