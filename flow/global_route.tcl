@@ -35,6 +35,16 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 read_sdc $env(SDC)
 free_scan_enable
+
+# SCAN INPUT MARGIN
+# A chain's head lies where the restitch put it, so each scan input drives a long net from its port
+# buffer. In run rel-2 this step estimated scan_in[3]'s net at 22.6 fF and 24.2 ps of wire delay; once
+# extracted it had 13.4 fF, and hold at FF fell from +14.0 ps here to -4.0 ps. In this step only, the
+# scan inputs' earliest arrival is set scan_hold_extra below the SDC's, so that hold repair gives those
+# paths room for that error. The SDC's budgets, which signoff reads, are unchanged.
+set scan_hold_extra 20                    ;# ps
+set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$scan_hold_extra}] [get_ports {scan_in[*]}]
+puts "GLOBAL scan inputs' earliest arrival set $scan_hold_extra ps before the SDC's for hold repair"
 puts [format "GLOBAL before repair setup WNS %.1f ps TNS %.1f ps hold WNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -55,6 +65,9 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::time_sta_ui [sta::worst_slack_cmd mi
     global_route -end_incremental -congestion_report_file $env(REPORTS)/congestion_repair.rpt
     estimate_parasitics -global_routing
 }
+# The figures below are on the SDC as written.
+read_sdc $env(SDC)
+free_scan_enable
 puts [format "GLOBAL setup WNS %.1f ps TNS %.1f ps hold WNS %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -45,6 +45,11 @@ proc report_eco {tag} {
 }
 
 extract eco_routed
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it
+# is read. Read before the extracted parasitics, it picked one that was off the mean: in run rel-2 this
+# step read hold at FF 4.3 ps worse than signoff did. So the SDC is read again here.
+read_sdc $env(SDC)
+free_scan_enable
 report_eco "routed"
 
 # VT SWAPS
