@@ -355,7 +355,7 @@ These are the definitions of ``write_timing_model``, which keeps for every
 input the largest setup and the largest hold margin over the registers that
 the input reaches, and for every output the latest arrival only. A positive
 hold figure is the time for which the parent must hold the input after its
-edge at ``clk``. We checked the sign once by hand on ``dec_uop[15]``,
+edge at ``clk``. The sign was checked once by hand on ``dec_uop[15]``,
 rising, in the FF ``func`` view:
 
 .. code-block:: text
@@ -493,8 +493,8 @@ inset's guide line.
 Results
 ~~~~~~~
 
-We ran the trial on a copy of run rel-1's build, on rel-1's abstract. As a
-preview of a later release we also ran it (``make parent-trial
+The trial was run on a copy of run rel-1's build, on rel-1's abstract. As a
+preview of a later release it was also run (``make parent-trial
 PARENT=build/parent_trial/next PARENT_LEF=...``) on a copy of rel-1's
 abstract whose obstructions were cut back by hand to the notch's edges. No
 other line of that copy differs from rel-1's.

@@ -34,7 +34,7 @@ notch.
 It also covers the notch on its own, with a placement blockage and
 obstructions on all 30 layers from the notch's very edge. These are reserved
 to the tool (ODB-1111 on an attempt to delete one), and setting the die
-outline again replaces them. Our own placement blockage is therefore left
+outline again replaces them. The flow's own placement blockage is therefore left
 out for the L.
 
 Two steps failed on the L and now run while the die is its bounding
@@ -55,7 +55,7 @@ rectangle. The L is set again after each.
   the notch would have had no VDD. On the L with those obstructions removed,
   the grid came out whole, so the outline itself is not the cause.
 
-The rectangular die has none of the tool's obstructions, so our routing
+The rectangular die has none of the tool's obstructions, so the flow's routing
 blockages (one row clear of the notch edges) stay in the L as well. They
 keep the pins and the grid off the notch exactly as before.
 
@@ -69,7 +69,7 @@ Results
 Placement and the clock tree came out identical, instance for instance
 (62,110 instances and rows compared). Global routing is the first step to
 differ. The tool's obstructions also close the 0.27 um strip along the notch
-edges that our blockages left open, which takes 0.3% of the M2 to M7
+edges that the flow's blockages left open, which takes 0.3% of the M2 to M7
 resources away, and the route and its repair take another course.
 
 ==================================  ============  ============
@@ -148,7 +148,7 @@ Not run and open
   routing or signoff's DRC objects to them is not known, and the top must
   keep the branch unit clear of them.
 - The 21 branch pins on M5 end on the notch's lower edge, where the tool's
-  M5 obstruction now starts. In the rectangle our blockage began 0.27 um
+  M5 obstruction now starts. In the rectangle the flow's blockage began 0.27 um
   higher. Their access has not been tried by detailed routing.
 - ``FLOORPLAN_SHAPE=L`` must be given to every make call on an L build.
   Without it the floorplan stamp changes and the whole flow reruns as the

@@ -84,9 +84,9 @@ Hold at FF
 ~~~~~~~~~~
 
 Release 1.0 signed off with +4.8 ps of hold at FF, on ``scan_in[6]`` to
-``alloc_payload[68]_reg/SI``. We compared every FF hold endpoint within
-30 ps at rel-1's global route (``route/1_global.odb``) with the final
-database on its SPEF:
+``alloc_payload[68]_reg/SI``. Every FF hold endpoint within
+30 ps at rel-1's global route (``route/1_global.odb``) was compared with
+the final database on its SPEF:
 
 - Paths from input ports lost up to 14.3 ps. The port budgets count from
   the mean register arrival, and global route read the constraints before

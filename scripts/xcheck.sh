@@ -14,7 +14,7 @@ kit=${KIT:-build/kit/kit.tcl}
 [ -f "$kit" ] || { echo "XCHECK FAIL: no kit description $kit"; exit 1; }
 
 # CELL MODELS
-# Yosys writes each kit cell's Liberty function as Verilog; the clock gate is a statetable, so its model is our own.
+# Yosys writes each kit cell's Liberty function as Verilog; the clock gate is a statetable, so its model is the project's own.
 # The routing ECO may leave RVT logic cells and flops, whose libraries sit beside the kit's RVT buffers.
 libraries=$(tclsh <<TCL
 source $kit
