@@ -174,6 +174,11 @@ the ECO ran once.
                after the swaps +13.9 ps SS, hold +11.2 ps SS and +4.2 ps FF (flow extraction)
     final      62,637 cells, 54.4% over the L
 
+The global route's figure of 26 hold buffers is its log line (RSZ-0032),
+which undercounts: the final database, equal to rel-1's, holds 2,599 hold
+buffers by ``scripts/hold_causes.tcl``, 513 more than the tree's 2,086
+(``release.rst``).
+
 The first whole signoff run on it (ECO swaps made in the extracting session)
 passed slack at every corner in both modes, but failed routing, DRC and LVS
 with thousands of M2 and M3 min-area, corner-spacing and V1 enclosure

@@ -113,7 +113,8 @@ clock tree          setup +10.5 ps (SS), hold +5.2 ps (SS), +3.1 ps (FF),
                     clock-pin slew 24.7 ps (TT), port-register offset
                     52.5 ps (SS); 1,697 hold buffers
 global route        -70.0 ps before repair, -4.1 ps after (TNS -7.8 ps),
-                    hold +9.0 ps, no overflow; 9 hold buffers
+                    hold +9.0 ps, no overflow; 1,057 hold buffers
+                    (its log says 9)
 detailed route      24,225, 5,753, 4,889, 179, 8, 1, 0 markers
 routing ECO         15 swaps; setup +14.5 ps (SS), hold -0.4 ps (SS),
                     -4.7 ps (FF), with the constraints read before the
@@ -131,7 +132,13 @@ Global route stopped short of its margin on four endpoints::
     [INFO RSZ-0032] Inserted 9 hold buffers.
     GLOBAL setup WNS -4.1 ps TNS -7.8 ps hold WNS 9.0 ps
 
-Every other FF hold endpoint stood at 11 ps or more.
+Every other FF hold endpoint stood at 11 ps or more. The log line
+undercounts: the repair's table says 9 buffers while its area column grows
+1.0%, and ``scripts/hold_causes.tcl`` reads 1,697 hold buffers in
+rel-2's ``cts/1_cts.odb`` and 2,754 in its final database (counted during
+run rel-3's record). Of the 1,057 that global route added, 655 serve scan
+inputs. rel-1's global route, with a margin of 8 ps and the constraints
+read before its parasitics, added 513.
 
 The path that routing broke
 ---------------------------
@@ -174,7 +181,7 @@ setup, SS              +15.5 ps       +10.3 ps
 hold, FF               +4.8 ps        -0.4 ps, next +8.6
 hold, TT               +8.5 ps        +2.7 ps
 hold, SS               +17.6 ps       +6.0 ps
-hold buffers           2,112          1,706
+hold buffers           2,599          2,754
 port skew              58.6 ps        47.8 ps
 clock-pin slew         37.7 ps        27.3 ps
 IR drop                2.17%          2.17%

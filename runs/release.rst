@@ -50,8 +50,16 @@ THREADS=8``, run on rel-1's build after the release run (at commit
     CLOCK cts TT worst clock pin slew 30.5 ps at disp3_uop[20]_reg/CLK
     CLOCK cts SS port registers 1672, worst offset from the mean 78.7 ps at u_input_buffer.read_pointer_reg
 
-The hold buffers are counted in the stages' own logs: 2,086 after the tree
-(``cts/1_cts.log``) and 26 at global route (``route/1_global.log``).
+The hold buffers were counted in the stages' own logs: 2,086 after the tree
+(``cts/1_cts.log``) and 26 at global route (``route/1_global.log``). The
+second figure is wrong. The global route's repair prints ``Inserted 26 hold
+buffers`` (RSZ-0032) and a repair table whose ``Buffers`` column says 26
+while its area column grows 0.5%, but its database holds 513 more hold
+buffers than the tree's. ``scripts/hold_causes.tcl``, which counts the
+cells named ``hold*`` in a database, reads 2,086 in rel-1's
+``cts/1_cts.odb`` and 2,599 in its final database (counted during run
+rel-3's record), so release 1.0 has 2,599 hold buffers, over the aim of
+2,000.
 
 Detailed routing, marker counts after each pass::
 
@@ -190,7 +198,7 @@ thread count. The README's table of release 1.0, kept here as it stood:
      - rel-1
    * - hold buffers
      - fewer than 2,000
-     - 2,086 after the tree and 26 at global route (7,666 in full-1), by cause in runs/closure.rst
+     - 2,599 in the final database (``scripts/hold_causes.tcl``): 2,086 after the tree and 513 at global route, whose log says 26 (7,666 in full-1), by cause in runs/closure.rst
      - rel-1
    * - clock pin slew at TT
      - at most 60 ps

@@ -54,7 +54,7 @@ table is in [runs/release.rst](runs/release.rst).
 | starting utilization over the L | 52% | 52.1% after placement | rel-2 |
 | core clock at SS with OCV | 1.25 ns | WNS -6.5 ps after placement, +10.5 ps after the tree, -4.1 ps at global route (-70.0 before repair), -15.0 ps routed and extracted, +14.5 ps after the ECO | rel-2 |
 | hold after the tree | met at SS and FF | +5.2 ps at SS, +3.1 ps at FF | rel-2 |
-| hold buffers | fewer than 2,000 | 1,697 after the tree and 9 at global route | rel-2 |
+| hold buffers | fewer than 2,000 | **2,754** in the final database (`scripts/hold_causes.tcl`): 1,697 after the tree and 1,057 at global route, whose log line says 9 | rel-2 |
 | clock pin slew at TT | at most 60 ps | 24.7 ps after the tree | rel-2 |
 | port registers against the register mean | within 5% of the period | 52.5 ps at SS after the tree (flow estimate); 24 over 50 ps routed, brought inside by 8 clock-buffer swaps in the ECO | rel-2 |
 | global route | no overflow | 0 overflow | rel-2 |
@@ -109,7 +109,6 @@ Closed:
 - Setup after routing, repaired by threshold swaps at fixed footprint on
   extracted parasitics (runs/closure.rst), and hold at every endpoint but
   one (runs/rel2.rst).
-- Hold buffers: 1,706 in rel-2, under the aim of 2,000 (7,666 in full-1).
 - Hand-off views (`make handoff`, [integration](doc/integration.rst)):
   every arc of the six Liberty views is compared with flat timing of the
   routed block at its corner and mode, and a parent placement trial places
@@ -130,6 +129,10 @@ Open:
 - **Hold margin for the parent.** The aim of +6 ps at FF in both modes is
   met on every endpoint but that one (+8.6 ps next). A parent's flat run
   must still check the block's hold paths at FF (doc/integration.rst).
+- **Hold buffers.** 2,754 in rel-2 and 2,599 in release 1.0, over the
+  aim of 2,000 (7,666 in full-1). Earlier figures of 1,706 and 2,112 read
+  the global route's log line (RSZ-0032), which undercounts its own repair;
+  the counts here are the final databases' (runs/rel2.rst).
 - **Parasitic estimate.** The estimate before routing is not within 10 ps of
   the routed figure on every path: long nets driven by x1 cells read up to
   116 ps faster than extracted, and no uniform correction fits
