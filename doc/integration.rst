@@ -8,15 +8,15 @@ parasitics, constraints and Liberty views. The ports and their cycle-level
 behaviour are in ``interface.rst``, the checkpoint macros' words in
 ``memory_map.rst``.
 
-Figures are from run rel-1, the release run named in the README. Those of
-the views come from ``make handoff`` on its final stage, the others from its
-signoff run. They stand in one table at the end, beside those of the
-earlier run full-1 (``runs/index.rst``). rel-1 reproduced run full-2's
-final database, so its figures are full-2's too. rel-1's die is the
-bounding rectangle. The Outline section describes the L-shaped die that the
-flow has drawn since, which run rel-2 routed but did not sign off (one hold
-path at FF, ``runs/rel2.rst``), so the figures here stay rel-1's until the
-L is signed off.
+Figures are from run rel-3, the release run of release 1.1 on the L-shaped
+die (``runs/rel3.rst``), unless the text names another run. Those of the
+views come from the ``make handoff`` that its ``make signoff`` built, the
+others from its signoff run. They stand in one table at the end, beside
+those of release 1.0 (run rel-1, the bounding rectangle with the notch held
+out) and the earlier run full-1 (``runs/index.rst``). The worked examples
+in the text, the hand check of a hold arc's sign and the small parent
+netlist that loads an output, were made on rel-1's views and were not
+repeated on rel-3's.
 
 Views
 -----
@@ -218,7 +218,7 @@ chain  flops  scan_out
 (``ICG`` cells take it as their test enable). It must be 0 in functional
 mode, and ``shift_clk`` is 10 ns (100 MHz). The lengths are those of the
 tree stage's stitching log, and ``make scan-shift`` flushed every chain of
-the final netlist in rel-1.
+the final netlist in rel-1 and again in rel-3.
 
 Power
 -----
@@ -299,8 +299,8 @@ Estimates and limits
   at 1 instead and leave the gates' SE free. ``scan_en`` then has arcs into
   the clock gates. The ``shift`` SDC in the folder keeps the case on the port,
   as signoff reads it.
-- The block is signed off (rel-1), with hold inside it at FF only +4.8 ps
-  (``scan_in[6]`` to a scan flop's SI). The views carry the block's port
+- The block is signed off (rel-3), with hold inside it at FF of +8.0 ps
+  in both modes (between two scan flops of ``u_free_stamp``). The views carry the block's port
   arcs, not its inner paths. Flat timing of a parent, with its own clock
   edge at ``clk`` and both levels' parasitics, can read hold inside a
   block a few ps worse than the block's own run, so the parent's flat run
@@ -391,23 +391,25 @@ the view and agree within 0.01 ps, the rounding of the figures. A
 clock-to-output table carries the wire inside the block as a lumped
 capacitance and leaves out its resistance, so the view reads below flat
 timing on every output, most on ``dec_stall``, whose output buffer drives
-13.6 fF of wire to its pin. No other output reads more than 0.62 ps
-under.
+a long wire to its pin: the checker read its SS table at 14.52 fF in rel-3,
+4 fF of load and 10.52 fF of pin capacitance (13.6 fF in rel-1). No other
+output reads more than 0.64 ps under in rel-3 (0.62 ps in rel-1).
 
-The figures of run rel-1 (``make -j3 handoff`` on its final stage) are
-below.
+The figures of run rel-3 (the ``make handoff`` of its ``make signoff``)
+are below. rel-1's, on the rectangle, had clock-to-output differences of
+-2.29, -1.90 and -2.04 ps at SS, TT and FF.
 In ``shift`` the view also has the setup and hold arcs of ``scan_en``. The
 largest clock-to-output difference is on ``dec_stall`` in every view.
 
 =====  ======  =============  =====  =====  ===============
 mode   corner  arcs compared  setup  hold   clock-to-output
 =====  ======  =============  =====  =====  ===============
-func   SS      3,084          0.01   0.01   -2.29
-func   TT      3,084          0.01   0.00   -1.90
-func   FF      3,084          0.01   0.00   -2.04
-shift  SS      3,088          0.01   0.01   -2.29
-shift  TT      3,088          0.01   0.00   -1.90
-shift  FF      3,088          0.01   0.00   -2.04
+func   SS      3,084          0.01   0.00   -1.49
+func   TT      3,084          0.01   0.01   -1.31
+func   FF      3,084          0.01   0.00   -1.21
+shift  SS      3,088          0.01   0.00   -1.49
+shift  TT      3,088          0.01   0.01   -1.31
+shift  FF      3,088          0.01   0.00   -1.21
 =====  ======  =============  =====  =====  ===============
 
 The columns give the largest difference in ps, Liberty less flat, and the
@@ -607,6 +609,8 @@ routed, and with the pins 0.5 um inside the unit global route routes 21 of
    PARENT overlap tech: the branch unit clears the block's obstructions, 0 of 21 of its pins under them
    PARENT overlap tech: pins inset 0.5 um: check_placement passes, the branch unit clear of the block's obstructions, global route overflow 0, 21 of 21 nets routed, 0 connected by abutment, guides reach both pins of 21, 0 of 21 channels under the block's obstruction
 
+Run rel-3, release 1.1, printed the same lines on its own abstract.
+
 What the parent needs
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -615,7 +619,7 @@ What the parent needs
   nets are then routed rather than joined by abutment, and 0.5 um is
   enough for global route.
 - An abstract whose obstructions stop at the notch's edges, as in the
-  preview. With rel-1's abstract the inset unit stands on the band and
+  preview and in release 1.1. With rel-1's abstract the inset unit stands on the band and
   every channel crosses the block's M5 obstruction, which global route
   does not see at its gcell size.
 - A detailed route of the channels, because only that checks the 0.5 um
@@ -651,62 +655,82 @@ unit's supplies, and an abstract actually written by a later release.
 Figures
 -------
 
-One row for each figure that the parent uses. The rel-1 column comes from
-its signoff report and from ``make handoff-figures``
+One row for each figure that the parent uses. The rel-3 column, release
+1.1, is the one that the hand-off holds. Each column comes from its run's
+signoff report and from ``make handoff-figures``
 (``scripts/view_figures.py``), which reads the views' summary and the
-``func`` Liberty views; the text above refers to this table for every
-figure that a run changes. rel-1 reproduced full-2's final database, so the
-column holds for both.
+``func`` Liberty views, and the arcs from the views' checks; the text above
+refers to this table for every figure that a run changes. rel-1 reproduced
+full-2's final database, so its column holds for both. The clock-to-output
+row reads the table at the load and the pin's own capacitance in rel-3
+(4.33 fF), as the views' check does.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - figure
      - full-1
      - rel-1 (equal to full-2)
+     - rel-3 (release 1.1)
+
    * - setup WNS at SS, signoff
      - -15.3 ps
      - +15.5 ps
+     - +8.5 ps
    * - hold WNS at FF, signoff
      - -0.1 ps
      - +4.8 ps
+     - +8.0 ps
    * - mean register arrival behind BUFx2, SS / TT / FF
      - 332.4 / 240.9 / 189.5 ps
      - 329.8 / 239.8 / 189.2 ps
+     - 317.1 / 229.9 / 180.7 ps
    * - mean register arrival with a sharp edge, SS / TT / FF
      - 268.7 / 204.0 / 166.9 ps
      - 266.7 / 203.4 / 167.0 ps
+     - 254.3 / 193.6 / 158.6 ps
    * - insertion delay in the views, min to max, SS
      - 241.7 to 348.3 ps
      - 245.5 to 354.2 ps
+     - 222.4 to 331.8 ps
    * - insertion delay in the views, min to max, TT
      - 182.6 to 270.9 ps
      - 185.1 to 283.8 ps
+     - 169.2 to 262.2 ps
    * - insertion delay in the views, min to max, FF
      - 148.3 to 226.7 ps
      - 150.1 to 243.7 ps
+     - 138.0 to 222.5 ps
    * - ``clk`` pin capacitance at SS
      - 14.3 fF
      - 14.2 fF
+     - 14.3 fF
    * - setup arc of ``dec_uop[15]`` at SS, rise, view / flat
      - -126.27 / -126.27 ps
      - -135.07 / -135.07 ps
+     - -92.94 / -92.94 ps
    * - setup arc of ``br_redirect_ckpt[0]`` at SS, rise, view / flat
      - 290.95 / 290.95 ps
      - 286.95 / 286.95 ps
+     - 308.61 / 308.61 ps
    * - the same with the block's derates, flat
      - 319.70 ps
      - 325.92 ps
+     - 345.62 ps
    * - clock-to-output of ``disp0_uop[0]`` at SS, rise, 4 fF, view / flat
      - 377.62 / 378.76 ps
      - 376.83 / 378.05 ps
+     - 387.65 / 387.88 ps
    * - static IR drop on the workload, signoff
      - 2.18% (15.3 mV)
+     - 2.17% (15.2 mV)
      - 2.17% (15.2 mV)
    * - IR drop left for the parent
      - 0.82% (5.7 mV)
      - 0.83% (5.8 mV)
+     - 0.83% (5.8 mV)
    * - power on the workload
      - 50.4 mW
      - 50.0 mW
+     - 50.1 mW

@@ -189,3 +189,13 @@ standard cells, taps and macros.
      - 0
      - 10,647
      - ``rel2.rst``
+   * - rel-3
+     - 5e40123
+     - release run of release 1.1 from a fresh clone, L-shaped die: SIGNOFF PASS, release bars pass
+     - +8.5
+     - 0.0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 10,648
+     - ``rel3.rst``
