@@ -222,4 +222,5 @@ The miss is one long scan-input net whose delay global route
 overestimates. Two fixes follow from it, for the next run: a hold margin at
 global route for the paths from the scan inputs that covers the 14 ps of
 that estimate, and a restitch that starts each chain at a register near
-its ``scan_in`` port, so that the net is short. Neither has been run.
+its ``scan_in`` port, so that the net is short. Neither had been run
+when this record was written; run rel-3 (``rel3.rst``) made the first.
