@@ -127,7 +127,10 @@ Signoff
 The run applied signoff's release bars (``--release``), with
 ``signoff/pending`` empty, and every check passed or had nothing to judge.
 The record check passed against ``runs/signoff.csv`` (18 of 18 figures
-within 2% of rel-1's).
+within 2% of rel-1's). A second signoff run on the same build, ``signoff
+run signoff/rename_stage.toml --record`` with its own ``--out``, gave
+SIGNOFF PASS again (28 passed; the record check is not compared when
+recording) and wrote rel-3's figures to ``runs/signoff.csv``.
 
 ==================  ==================  ==================  ==================
 figure              rel-1               rel-2               rel-3
