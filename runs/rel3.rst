@@ -111,8 +111,10 @@ and ``[7]`` each got one more ``HB4xp67`` ahead of the port buffer (10
 hold buffers stand between the scan inputs and their port buffers, against
 5 in rel-2), counted as "through logic" because their sink is the port
 buffer. The aim of 2,000 hold
-buffers is missed; 1,062 of them come from global route, whose margin of
-11 ps pads the scan paths between flops on different clock branches.
+buffers is missed; 1,062 of them come from global route's margin of
+11 ps, 655 of those on scan flops' SI pins (1,138 serve scan inputs in
+the final database, 483 after the tree). Which of those scan paths cross
+clock branches was not counted.
 
 Signoff
 -------

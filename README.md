@@ -121,8 +121,9 @@ Closed:
 Open:
 - **Hold buffers.** 2,759 in release 1.1, 2,754 in rel-2 and 2,599 in
   release 1.0, over the aim of 2,000 (7,666 in full-1). 1,062 come from
-  global route, whose 11 ps margin pads scan paths between flops on
-  different clock branches. Earlier figures of 1,706 and 2,112 read the
+  global route's 11 ps margin, 655 of them on scan flops' SI pins. The aim
+  is the project's, not a signoff check, so it has no row in
+  signoff/pending. Earlier figures of 1,706 and 2,112 read the
   global route's log line (RSZ-0032), which undercounts its own repair;
   the counts here are the databases' (runs/rel3.rst).
 - **Scan-input nets.** Each chain's head lies where the restitch after the
