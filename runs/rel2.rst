@@ -135,8 +135,8 @@ Global route stopped short of its margin on four endpoints::
 Every other FF hold endpoint stood at 11 ps or more. The log line
 undercounts: the repair's table says 9 buffers while its area column grows
 1.0%, and ``scripts/hold_causes.tcl`` reads 1,697 hold buffers in
-rel-2's ``cts/1_cts.odb`` and 2,754 in its final database (counted during
-run rel-3's record). Of the 1,057 that global route added, 655 serve scan
+rel-2's ``cts/1_cts.odb`` and 2,754 in its final database (counted on
+rel-2's build after run rel-3). Of the 1,057 that global route added, 655 serve scan
 inputs. rel-1's global route, with a margin of 8 ps and the constraints
 read before its parasitics, added 513.
 

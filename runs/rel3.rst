@@ -111,8 +111,8 @@ and ``[7]`` each got one more ``HB4xp67`` ahead of the port buffer (10
 hold buffers stand between the scan inputs and their port buffers, against
 5 in rel-2), counted as "through logic" because their sink is the port
 buffer. The aim of 2,000 hold
-buffers is missed; 1,062 of them come from global route's margin of
-11 ps, 655 of those on scan flops' SI pins (1,138 serve scan inputs in
+buffers is missed; 1,062 of them come from global route's hold repair
+(margin 11 ps), 655 of those on scan flops' SI pins (1,138 serve scan inputs in
 the final database, 483 after the tree). Which of those scan paths cross
 clock branches was not counted.
 
@@ -154,8 +154,8 @@ DRC stock markers   40,480              40,075              40,100
 ==================  ==================  ==================  ==================
 
 Hold is the same in both modes at every corner. The worst hold path at FF
-is now between two scan flops; ``scan_in[3]``'s path, which failed in
-rel-2, is off the worst list. The worst setup path at SS is
+is now between two scan flops, so ``scan_in[3]``'s path, which failed in
+rel-2, has more than +8.0 ps; its own figure was not read. The worst setup path at SS is
 ``gen_map_bank[0].u_map_bank.u_map_merge.write_register[15]_reg`` to
 ``alloc_preference[6]_reg/D``. Signoff measures the die area as the
 bounding box, 26,754 um2, on the L too.

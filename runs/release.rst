@@ -57,8 +57,8 @@ buffers`` (RSZ-0032) and a repair table whose ``Buffers`` column says 26
 while its area column grows 0.5%, but its database holds 513 more hold
 buffers than the tree's. ``scripts/hold_causes.tcl``, which counts the
 cells named ``hold*`` in a database, reads 2,086 in rel-1's
-``cts/1_cts.odb`` and 2,599 in its final database (counted during run
-rel-3's record), so release 1.0 has 2,599 hold buffers, over the aim of
+``cts/1_cts.odb`` and 2,599 in its final database (counted on rel-1's
+build after run rel-3), so release 1.0 has 2,599 hold buffers, over the aim of
 2,000.
 
 Detailed routing, marker counts after each pass::

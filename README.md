@@ -121,14 +121,15 @@ Closed:
 Open:
 - **Hold buffers.** 2,759 in release 1.1, 2,754 in rel-2 and 2,599 in
   release 1.0, over the aim of 2,000 (7,666 in full-1). 1,062 come from
-  global route's 11 ps margin, 655 of them on scan flops' SI pins. The aim
+  global route's hold repair (margin 11 ps), 655 of them on scan flops' SI pins. The aim
   is the project's, not a signoff check, so it has no row in
   signoff/pending. Earlier figures of 1,706 and 2,112 read the
   global route's log line (RSZ-0032), which undercounts its own repair;
   the counts here are the databases' (runs/rel3.rst).
 - **Scan-input nets.** Each chain's head lies where the restitch after the
-  tree puts it, so each scan input drives a long net that global route
-  estimated up to 18 ps slow in hold. A flow-only margin covers it; a
+  tree puts it, so each scan input drives a long net; in rel-2 global route
+  read `scan_in[3]`'s hold 18 ps better than signoff. A flow-only margin of
+  20 ps covers it; a
   restitch that starts each chain near its `scan_in` port has not been
   tried.
 - **Hold in a parent's flat run.** The block keeps +8.0 ps at FF, but a
