@@ -390,9 +390,9 @@ The tolerance is 3 ps. Setup and hold come from the same timing graph as
 the view and agree within 0.01 ps, the rounding of the figures. A
 clock-to-output table carries the wire inside the block as a lumped
 capacitance and leaves out its resistance, so the view reads below flat
-timing on every output, most on ``dec_stall``, whose output buffer drives
-a long wire to its pin: the checker read its SS table at 14.52 fF in rel-3,
-4 fF of load and 10.52 fF of pin capacitance (13.6 fF in rel-1). No other
+timing on every output, most on ``dec_stall``: the checker read its SS
+table at 14.52 fF in rel-3, 4 fF of load and 10.52 fF of pin capacitance
+(13.6 fF in rel-1). No other
 output reads more than 0.64 ps under in rel-3 (0.62 ps in rel-1).
 
 The figures of run rel-3 (the ``make handoff`` of its ``make signoff``)
