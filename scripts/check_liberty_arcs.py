@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-FLAT = re.compile(r"^FLAT (\S+) (\S+) (\w+) (setup|hold|clock_to_output) (\S+) (rise|fall) "
+FLAT = re.compile(r"^FLAT (\S+) (\S+) (\w+) (setup|hold|clock_to_output|early_clock_to_output) (\S+) (rise|fall) "
                   r"(?:(-?[\d.]+) ps(?: at ([\d.]+) fF)?|none)$")
 FLAT_DONE = re.compile(r"^FLAT (\S+) (\S+) done: (\d+) figures")
 
@@ -125,14 +125,23 @@ def read_flat(path):
     return runs.pop(), groups, figures
 
 
-def compare(text, flat_path, tolerance):
+def compare(text, flat_path, tolerance, early=False):
     """Every arc of the view against its flat figure. Returns the number of failures."""
     library = re.match(r"\s*library\s*\(\s*(\S+?)\s*\)", text)
     (mode, corner), groups, figures = read_flat(flat_path)
-    view = f"{mode} {corner}"
+    view = f"{mode} {corner}" + (" early" if early else "")
     failures = 0
-    if not library or library.group(1) != f"rename_stage_{mode}_{corner}":
+    if not library or library.group(1) != f"rename_stage_{mode}_{corner}" + ("_early" if early else ""):
         print(f"FAIL arcs {view}: the view is {library.group(1) if library else 'unnamed'}, the flat run {mode} {corner}")
+        return 1
+
+    # An early view's clock-to-output arcs stand for the earliest arrival, the other arcs are the view's own.
+    wanted = "early_clock_to_output" if early else "clock_to_output"
+    figures = {("clock_to_output" if kind == wanted else kind, pin, edge): figure
+               for (kind, pin, edge), figure in figures.items()
+               if kind in ("setup", "hold", wanted)}
+    if early and not any(kind == "clock_to_output" for kind, _, _ in figures):
+        print(f"FAIL arcs {view}: {flat_path} has no earliest clock-to-output figures")
         return 1
     pins = pin_bodies(text)
 
@@ -215,6 +224,8 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--flat", help="log of scripts/flat_arcs.tcl for the view's corner and mode")
     parser.add_argument("--tolerance", type=float, help="ps")
+    parser.add_argument("--early", action="store_true",
+                        help="the view is an early view, whose clock-to-output arcs are the earliest arrivals")
     parser.add_argument("--complete", action="store_true",
                         help="every input pin needs setup and hold arcs and every output pin a clock-to-output arc")
     parser.add_argument("--except", dest="exempt", nargs="*", default=[], help="pins left out of --complete")
@@ -245,7 +256,7 @@ def main():
 
     if args.flat:
         try:
-            failures += compare(text, args.flat, args.tolerance)
+            failures += compare(text, args.flat, args.tolerance, args.early)
         except (OSError, ValueError) as error:
             print(f"FAIL arcs: {error}")
             failures += 1

@@ -106,11 +106,13 @@ dict for {group ports} $groups {
         set name [get_name $port]
         if {![dict exists $loads $name]} { error "the SDC sets no load on $name" }
         foreach edge {rise fall} {
-            set ends [find_timing_paths -${edge}_to $port -path_delay max]
-            set arrival {}
-            if {[llength $ends]} { set arrival [get_property [lindex [get_property [lindex $ends 0] points] end] arrival] }
-            print_figure $group clock_to_output $name $edge $arrival [dict get $loads $name]
-            incr count
+            foreach {kind delay} {clock_to_output max early_clock_to_output min} {
+                set ends [find_timing_paths -${edge}_to $port -path_delay $delay]
+                set arrival {}
+                if {[llength $ends]} { set arrival [get_property [lindex [get_property [lindex $ends 0] points] end] arrival] }
+                print_figure $group $kind $name $edge $arrival [dict get $loads $name]
+                incr count
+            }
         }
     }
 }
