@@ -7,10 +7,12 @@ HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rename_stage_$(mode)_$(corner).lib))
+HANDOFF_EARLY_LIBS = $(HANDOFF_LIBS:.lib=_early.lib)
 HANDOFF_SCRIPTS = flow/handoff_views.tcl flow/handoff_sdc.tcl flow/handoff_model.tcl scripts/abstract_lef.py \
 	scripts/liberty_supplies.py
 HANDOFF_CHECKS = scripts/check_views.py scripts/load_views.tcl scripts/flat_arcs.tcl scripts/check_liberty_arcs.py \
-	scripts/check_withdrawn.sh tests/cases/break_views.py tests/cases/shift_hold_arc.py doc/interface.rst
+	scripts/check_withdrawn.sh tests/cases/break_views.py tests/cases/shift_hold_arc.py tests/cases/shift_output_arc.py \
+	doc/interface.rst
 KIT_TECH_LEF = $$(tclsh scripts/kit_lefs.tcl $(KIT) | cut -d' ' -f1)
 OBSTRUCTED_LAYERS = M1 M2 M3 M4 M5 M6 M7 M8
 # Bit 63 of each dispatch lane is tied low and has no arc.
@@ -64,37 +66,50 @@ $(HANDOFF_WORK)/flat_%.log: $(HANDOFF_WORK)/views.txt scripts/flat_arcs.tcl cons
 		DERATED_PORTS="$(DERATED_PORTS)")
 	@mv $@.part $@
 
+# EARLY VIEWS
+# Each view again with the earliest arrival at every output in its clock-to-output tables, for a parent's
+# min library. The figures come from the flat run of the view's corner and mode.
+$(HANDOFF_WORK)/early.txt: $(HANDOFF_WORK)/views.txt $(FLAT_LOGS) scripts/early_view.py scripts/check_liberty_arcs.py
+	for view in $(HANDOFF_VIEWS); do \
+		$(PYTHON_EXE) scripts/early_view.py --liberty $(HANDOFF)/rename_stage_$$view.lib --flat $(HANDOFF_WORK)/flat_$$view.log \
+			--output $(HANDOFF)/rename_stage_$${view}_early.lib || exit 1; done > $(HANDOFF_WORK)/early.log || { cat $(HANDOFF_WORK)/early.log; exit 1; }
+	@grep -h "^EARLY" $(HANDOFF_WORK)/early.log | tee $@
+
 # CHECKS OF THE VIEWS
 # Pins, ports and Liberty pins against each other, port_groups and the interface document; the withdrawn
-# macro; setup, hold and clock-to-output arcs on every timed pin of each Liberty view; the views as
-# OpenROAD reads them, on the kit's technology LEF and on a copy whose OVERLAP layer is enabled; and
-# every arc of each Liberty view against flat timing at its corner and mode.
-$(HANDOFF_WORK)/checks.txt: $(HANDOFF_WORK)/views.txt $(HANDOFF_CHECKS) $(FLAT_LOGS)
+# macro; setup, hold and clock-to-output arcs on every timed pin of each Liberty view and early view; the
+# views as OpenROAD reads them, on the kit's technology LEF and on a copy whose OVERLAP layer is enabled;
+# and every arc of each Liberty view and early view against flat timing at its corner and mode.
+$(HANDOFF_WORK)/checks.txt: $(HANDOFF_WORK)/views.txt $(HANDOFF_WORK)/early.txt $(HANDOFF_CHECKS) $(FLAT_LOGS)
 	$(PYTHON_EXE) scripts/check_views.py --lef $(HANDOFF)/rename_stage.lef --netlist $(HANDOFF)/rename_stage.v \
 		--pg-netlist $(HANDOFF)/rename_stage_pg.v --outline $(HANDOFF_WORK)/outline.txt \
-		$(foreach view,$(HANDOFF_LIBS),--liberty $(view)) > $(HANDOFF_WORK)/check_views.log || { cat $(HANDOFF_WORK)/check_views.log; exit 1; }
+		$(foreach view,$(HANDOFF_LIBS) $(HANDOFF_EARLY_LIBS),--liberty $(view)) > $(HANDOFF_WORK)/check_views.log || { cat $(HANDOFF_WORK)/check_views.log; exit 1; }
 	scripts/check_withdrawn.sh $(HANDOFF)/rename_stage.v $(HANDOFF)/rename_stage_pg.v $(HANDOFF)/rename_stage.lef \
 		$(HANDOFF)/rename_stage.gds > $(HANDOFF_WORK)/withdrawn.log || { cat $(HANDOFF_WORK)/withdrawn.log; exit 1; }
-	for corner in $(HANDOFF_CORNERS); do \
-		$(PYTHON_EXE) scripts/check_liberty_arcs.py --complete --liberty $(HANDOFF)/rename_stage_func_$$corner.lib \
+	for view in $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(corner)_early); do \
+		$(PYTHON_EXE) scripts/check_liberty_arcs.py --complete --liberty $(HANDOFF)/rename_stage_func_$$view.lib \
 			--except clk scan_en $(UNTIMED_OUTPUTS) && \
-		$(PYTHON_EXE) scripts/check_liberty_arcs.py --complete --liberty $(HANDOFF)/rename_stage_shift_$$corner.lib \
+		$(PYTHON_EXE) scripts/check_liberty_arcs.py --complete --liberty $(HANDOFF)/rename_stage_shift_$$view.lib \
 			--except clk $(UNTIMED_OUTPUTS) || exit 1; \
 		done > $(HANDOFF_WORK)/complete.log || { cat $(HANDOFF_WORK)/complete.log; exit 1; }
 	sed 's/^#\(LAYER OVERLAP\|  TYPE OVERLAP ;\|END OVERLAP\)/\1/' $(KIT_TECH_LEF) > $(HANDOFF_WORK)/tech_overlap.lef
-	$(call openroad,scripts/load_views.tcl,$(HANDOFF_WORK)/load_kit_tech.log,TECH_LEF=$(KIT_TECH_LEF) LEF=$(HANDOFF)/rename_stage.lef TOP=rename_stage LAYERS="$(OBSTRUCTED_LAYERS)" LIBERTY="$(HANDOFF_LIBS)")
-	$(call openroad,scripts/load_views.tcl,$(HANDOFF_WORK)/load_overlap_tech.log,TECH_LEF=$(HANDOFF_WORK)/tech_overlap.lef LEF=$(HANDOFF)/rename_stage.lef TOP=rename_stage LAYERS="$(OBSTRUCTED_LAYERS) OVERLAP" LIBERTY="")
+	$(call openroad,scripts/load_views.tcl,$(HANDOFF_WORK)/load_kit_tech.log,TECH_LEF=$(KIT_TECH_LEF) LEF=$(HANDOFF)/rename_stage.lef TOP=rename_stage LAYERS="$(OBSTRUCTED_LAYERS)" LIBERTY="$(HANDOFF_LIBS)" MIN_LIBERTY="$(HANDOFF_EARLY_LIBS)")
+	$(call openroad,scripts/load_views.tcl,$(HANDOFF_WORK)/load_overlap_tech.log,TECH_LEF=$(HANDOFF_WORK)/tech_overlap.lef LEF=$(HANDOFF)/rename_stage.lef TOP=rename_stage LAYERS="$(OBSTRUCTED_LAYERS) OVERLAP" LIBERTY="" MIN_LIBERTY="")
 	for view in $(HANDOFF_VIEWS); do \
 		$(PYTHON_EXE) scripts/check_liberty_arcs.py --liberty $(HANDOFF)/rename_stage_$$view.lib --flat $(HANDOFF_WORK)/flat_$$view.log \
 			--tolerance $(ARC_TOLERANCE) > $(HANDOFF_WORK)/check_arcs_$$view.log || { grep "^FAIL" $(HANDOFF_WORK)/check_arcs_$$view.log | tail -20; exit 1; }; \
+		$(PYTHON_EXE) scripts/check_liberty_arcs.py --early --liberty $(HANDOFF)/rename_stage_$${view}_early.lib \
+			--flat $(HANDOFF_WORK)/flat_$$view.log --tolerance $(ARC_TOLERANCE) > $(HANDOFF_WORK)/check_arcs_$${view}_early.log || \
+			{ grep "^FAIL" $(HANDOFF_WORK)/check_arcs_$${view}_early.log | tail -20; exit 1; }; \
 		done
 	@grep -h "^PORTS\|^PINS\|^ORDER\|^LOAD rename_stage.lef\|^PASS\|^FAIL" $(HANDOFF_WORK)/check_views.log \
 		$(HANDOFF_WORK)/withdrawn.log $(HANDOFF_WORK)/complete.log $(HANDOFF_WORK)/load_*.log \
-		$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/check_arcs_$(view).log) | tee $@
+		$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_WORK)/check_arcs_$(view).log $(HANDOFF_WORK)/check_arcs_$(view)_early.log) | tee $@
 	@grep -h "^DERATED" $(FLAT_LOGS) | tee -a $@
 
-# The same checks must fail on broken copies of the abstract, the SS view and the FF view. The FF view's hold
-# arc is moved 10 ps the optimistic way, so that a parent would pass a hold path that fails in the block.
+# The same checks must fail on broken copies of the abstract, the SS view and the FF views. The FF view's hold
+# arc is moved 10 ps the optimistic way, so that a parent would pass a hold path that fails in the block, and
+# so is a clock-to-output arc of the FF early view, which a parent's hold check reads.
 $(HANDOFF_WORK)/broken.txt: $(HANDOFF_WORK)/checks.txt
 	$(PYTHON_EXE) tests/cases/break_views.py $(HANDOFF)/rename_stage.lef $(HANDOFF)/rename_stage_func_SS.lib \
 		$(HANDOFF_WORK)/broken.lef $(HANDOFF_WORK)/broken.lib
@@ -113,8 +128,15 @@ $(HANDOFF_WORK)/broken.txt: $(HANDOFF_WORK)/checks.txt
 		echo "FAIL check_liberty_arcs.py passed an FF view with a hold arc 10 ps off"; exit 1; fi
 	grep -q '^FAIL hold dec_uop\[15\] rise' $(HANDOFF_WORK)/broken_hold_arcs.log || \
 		{ echo "FAIL check_liberty_arcs.py failed the FF view, but not on its moved hold arc"; exit 1; }
+	$(PYTHON_EXE) tests/cases/shift_output_arc.py $(HANDOFF)/rename_stage_func_FF_early.lib 'disp0_uop[0]' rise 10 \
+		$(HANDOFF_WORK)/broken_early.lib
+	if $(PYTHON_EXE) scripts/check_liberty_arcs.py --early --liberty $(HANDOFF_WORK)/broken_early.lib \
+		--flat $(HANDOFF_WORK)/flat_func_FF.log --tolerance $(ARC_TOLERANCE) > $(HANDOFF_WORK)/broken_early_arcs.log; then \
+		echo "FAIL check_liberty_arcs.py passed an FF early view with a clock-to-output arc 10 ps late"; exit 1; fi
+	grep -q '^FAIL clock_to_output disp0_uop\[0\] rise' $(HANDOFF_WORK)/broken_early_arcs.log || \
+		{ echo "FAIL check_liberty_arcs.py failed the FF early view, but not on its moved arc"; exit 1; }
 	if env KIT=$(KIT) TECH_LEF=$(KIT_TECH_LEF) LEF=$(HANDOFF_WORK)/broken.lef TOP=rename_stage LAYERS="$(OBSTRUCTED_LAYERS)" \
-		LIBERTY="" $(OPENROAD) scripts/load_views.tcl > $(HANDOFF_WORK)/broken_load.log 2>&1; then \
+		LIBERTY="" MIN_LIBERTY="" $(OPENROAD) scripts/load_views.tcl > $(HANDOFF_WORK)/broken_load.log 2>&1; then \
 		echo "FAIL load_views.tcl passed an abstract whose obstructions are lost"; exit 1; fi
 	@grep -h "^FAIL" $(HANDOFF_WORK)/broken_*.log | sed 's/^/BROKEN /' | tee $@
 

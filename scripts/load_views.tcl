@@ -21,15 +21,18 @@ if {[llength $missing]} {
     exit 1
 }
 
-foreach path $env(LIBERTY) {
-    set handle [open $path]
-    set found [regexp {library\s*\(\s*"?([^")\s]+)"?\s*\)} [read $handle 200] -> library]
-    close $handle
-    read_liberty $path
-    if {!$found || ![llength [get_lib_cells -quiet $library/$env(TOP)]]} {
-        puts "FAIL load: $path has no cell $env(TOP)"
-        exit 1
+# The early views are read as a parent reads them, as min libraries.
+foreach {option paths} [list {} $env(LIBERTY) -min $env(MIN_LIBERTY)] {
+    foreach path $paths {
+        set handle [open $path]
+        set found [regexp {library\s*\(\s*"?([^")\s]+)"?\s*\)} [read $handle 200] -> library]
+        close $handle
+        read_liberty {*}$option $path
+        if {!$found || ![llength [get_lib_cells -quiet $library/$env(TOP)]]} {
+            puts "FAIL load: $path has no cell $env(TOP)"
+            exit 1
+        }
+        puts "LOAD [file tail $path]: library $library, cell $env(TOP)[expr {$option eq "-min" ? ", as min library" : ""}]"
     }
-    puts "LOAD [file tail $path]: library $library, cell $env(TOP)"
 }
-puts "PASS load: [file tail $env(LEF)] and [llength $env(LIBERTY)] Liberty views read"
+puts "PASS load: [file tail $env(LEF)] and [expr {[llength $env(LIBERTY)] + [llength $env(MIN_LIBERTY)]}] Liberty views read"
