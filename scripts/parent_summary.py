@@ -135,10 +135,31 @@ def summarize(tech, path, setback, inset):
     return found
 
 
+# THE VIEWS AS MAX AND MIN LIBRARIES
+def timing(path):
+    lines = [line.rstrip("\n") for line in open(path)]
+    if "TRIAL timing done" not in lines or any(line.startswith("Error:") for line in lines):
+        error = next((line for line in lines if line.startswith("Error:")), "no 'TRIAL timing done' line")
+        raise Unparsed(f"the timing session did not finish: {error}")
+    libraries = find(lines, r"TRIAL timing libraries max (\S+) min (\S+)$", "library line of the timing session")
+    edges = []
+    for edge in ("rise", "fall"):
+        match = find(lines, rf"TRIAL timing (\S+) {edge} at (\S+) fF max (-?[\d.]+) ps min (-?[\d.]+) ps$",
+                     f"{edge} arrival line of the timing session")
+        pin, load, late, early = match.group(1), float(match.group(2)), float(match.group(3)), float(match.group(4))
+        # The same figure both ways means that OpenSTA did not take the early view as the min library.
+        if early >= late:
+            raise Unparsed(f"{pin} {edge}: min arrival {early:.2f} ps is not below max {late:.2f} ps")
+        edges.append(f"{edge} {late:.2f} ps max, {early:.2f} ps min")
+    return (f"PARENT timing: {libraries.group(1)} as max and {libraries.group(2)} as min library, clock-to-output of "
+            f"{pin} at {load:g} fF: " + "; ".join(edges))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="log of scripts/parent_views.py")
     parser.add_argument("--log", action="append", required=True, metavar="TECH=LOG")
+    parser.add_argument("--timing", required=True, help="log of flow/parent_timing.tcl")
     args = parser.parse_args()
 
     try:
@@ -150,6 +171,7 @@ def main():
         for entry in args.log:
             tech, _, path = entry.partition("=")
             found.extend(summarize(tech, path, setback, inset))
+        found.append(timing(args.timing))
     except (OSError, Unparsed) as error:
         print(f"FAIL parent trial: {error}")
         return 1
