@@ -27,19 +27,21 @@ checksums are written only after the checks of the views have passed on
 them and failed on broken copies (see the last sections). Nothing in the
 folder is committed.
 
-===========================  ================================================
-file                         contents
-===========================  ================================================
-``rename_stage.odb``         routed database, a copy of the final stage's
-``rename_stage.gds``         GDS, a copy of the final stage's
-``rename_stage.lef``         abstract of the L (below)
-``rename_stage.v``           final netlist without supply pins
-``rename_stage_pg.v``        final netlist with ``VDD`` and ``VSS``
-``rename_stage_M_C.lib``     Liberty view of mode M (``func``, ``shift``)
-                             at corner C (``SS``, ``TT``, ``FF``)
-``rename_stage_C.spef``      parasitics at corner C (one extraction, below)
-``rename_stage_M.sdc``       the block's constraints of mode M
-===========================  ================================================
+==============================  ================================================
+file                            contents
+==============================  ================================================
+``rename_stage.odb``            routed database, a copy of the final stage's
+``rename_stage.gds``            GDS, a copy of the final stage's
+``rename_stage.lef``            abstract of the L (below)
+``rename_stage.v``              final netlist without supply pins
+``rename_stage_pg.v``           final netlist with ``VDD`` and ``VSS``
+``rename_stage_M_C.lib``        Liberty view of mode M (``func``, ``shift``)
+                                at corner C (``SS``, ``TT``, ``FF``)
+``rename_stage_M_C_early.lib``  early view of mode M at corner C, the
+                                parent's min library (below)
+``rename_stage_C.spef``         parasitics at corner C (one extraction, below)
+``rename_stage_M.sdc``          the block's constraints of mode M
+==============================  ================================================
 
 The netlists, the abstract and the SDCs are written from the final
 database by ``flow/handoff_views.tcl`` and ``flow/handoff_sdc.tcl``. The
@@ -50,6 +52,31 @@ abstract starts from OpenROAD's ``write_abstract_lef`` and is redrawn by
 view takes the slow clock-to-output. ``scripts/liberty_supplies.py`` then
 turns the supply ports, which ``write_timing_model`` writes as plain
 inputs, into ``pg_pin`` groups.
+
+``write_timing_model`` gives each output one clock-to-output arc, from the
+latest arrival. A parent's hold check on a block output would then read the
+data later than it can arrive. Each view therefore has an early view
+beside it, whose library is named like the file
+(``rename_stage_func_FF_early``). It is the view with the clock-to-output
+tables (``cell_rise`` and ``cell_fall`` of the ``rising_edge`` arc from
+``clk``) of every output moved to the earliest arrival. The setup and hold
+arcs, the transition tables, the pins and the supplies are the view's own,
+and the hold arcs already come from the earliest data. The earliest and
+latest arrivals are measured in the flat session of the view's corner and
+mode (``scripts/flat_arcs.tcl``, below), and ``scripts/early_view.py``
+moves each table down by their difference. A parent reads the view as its
+max library and the early view as its min library::
+
+   read_liberty -max rename_stage_func_FF.lib
+   read_liberty -min rename_stage_func_FF_early.lib
+
+The parent's clock must be propagated to ``clk``. With an ideal clock
+OpenSTA takes the view's insertion delay (``max_clock_tree_path`` and
+``min_clock_tree_path``) off the clock-to-output arcs, and the block's
+outputs arrive too early. In a session on rel-3's FF ``func`` views with
+an ideal clock, outside ``make handoff``, ``br_ckpt_valid`` rising arrived
+at 32.71 ps from the max library and at 109.64 ps from the min library,
+short of the arcs by the view's 222.5 and 138.0 ps of insertion delay.
 
 Outline
 -------
@@ -288,6 +315,10 @@ Estimates and limits
 - A clock-to-output table takes its load as the driver's whole load and
   leaves out the short wire inside the block. The view reads a little under
   flat timing.
+- An early view moves each clock-to-output table down by one figure per
+  output and edge, the latest less the earliest arrival at the SDC's 4 fF,
+  at every load of the index. That difference was measured at 4 fF only,
+  so at other loads the early table is an estimate.
 - ASAP7 has one set of extraction rules (``rcx_patterns.rules``), and the
   final stage extracts once. The three SPEF files are that one file under
   each corner's name (their checksums agree), and the corners differ only
@@ -313,22 +344,25 @@ Checks on the views
 ``make handoff`` runs these on the final stage:
 
 - ``scripts/check_views.py``: the LEF pins, both netlists' ports, the six
-  Liberty views' pins and the port table of ``interface.rst`` agree in name,
+  Liberty views' and six early views' pins and the port table of
+  ``interface.rst`` agree in name,
   direction and width, the supplies in the LEF, the supply netlist and the
   views' ``pg_pin`` groups. Every LEF pin lies on the side that
   ``port_groups`` in ``flow/settings.tcl`` gives it, on a layer of that
   edge's direction, and the clusters lie in order.
 - ``scripts/check_liberty_arcs.py --complete``: every input of each view
-  has a setup and a hold arc and every output a clock-to-output arc, except
+  and early view has a setup and a hold arc and every output a
+  clock-to-output arc, except
   ``clk``, ``scan_en`` in ``func`` and bit 63 of each dispatch lane, which
   is tied low.
 - ``scripts/load_views.tcl``: OpenROAD reads the abstract on the kit's
   technology LEF, keeping the obstructions on M1 to M8, and on a copy with
-  ``OVERLAP`` enabled, keeping the footprint too. It reads the six views.
+  ``OVERLAP`` enabled, keeping the footprint too. It reads the six views,
+  and the six early views as min libraries.
 - ``scripts/flat_arcs.tcl`` and ``scripts/check_liberty_arcs.py``: every
-  arc of each of the six views against flat timing of the routed design on
-  the final SPEF, at the view's corner and with the view's own constraints
-  (below).
+  arc of each of the six views and six early views against flat timing of
+  the routed design on the final SPEF, at the view's corner and with the
+  view's own constraints (below).
 - ``scripts/check_withdrawn.sh`` on both netlists, the LEF and the GDS.
 
 Views against flat timing
@@ -349,7 +383,9 @@ and a falling port:
 - hold of each input: the worst hold slack from the port with its sign
   turned, that is the clock arrival at the capturing register plus its
   library hold time less the earliest data arrival,
-- clock-to-output of each output: the latest arrival at the port.
+- clock-to-output of each output: the latest arrival at the port,
+- earliest clock-to-output of each output: the earliest arrival at the
+  port (``find_timing_paths -path_delay min``), for the early view.
 
 These are the definitions of ``write_timing_model``, which keeps for every
 input the largest setup and the largest hold margin over the registers that
@@ -418,6 +454,58 @@ setup and hold columns its size (it has either sign). A ``func`` view has
 takes under 2 min at 4 threads (1 min 48 s for FF ``func``), and
 ``make -j3 handoff`` ran the six and every check in 4 min 43 s.
 
+Early views
+~~~~~~~~~~~
+
+The early views were first built after rel-3's release, by a ``make
+handoff`` on rel-3's build. It reran the six flat sessions, now with the
+earliest figures, and every step after them. The views, the abstract and
+the netlists were not written again and are rel-3's. Each early view is
+compared with the flat run of its corner and mode like the view, with its
+clock-to-output arcs against the earliest arrival.
+
+=====  ======  =============  ==================  =====================
+mode   corner  arcs compared  largest difference  latest less earliest
+=====  ======  =============  ==================  =====================
+func   SS      3,084          -1.49               10.49 to 23.41 (14.26)
+func   TT      3,084          -1.31               7.49 to 15.84 (9.98)
+func   FF      3,084          -1.21               5.68 to 12.34 (7.39)
+shift  SS      3,088          -1.49               10.49 to 23.41 (14.26)
+shift  TT      3,088          -1.31               7.49 to 15.84 (9.98)
+shift  FF      3,088          -1.21               5.68 to 12.34 (7.39)
+=====  ======  =============  ==================  =====================
+
+Figures are in ps. The largest difference, Liberty less flat, is on
+``dec_stall`` rising in every early view, as in the views. The last column
+gives the spread over the 1,568 clock-to-output figures of a view, with
+the median in parentheses. It is smallest on ``disp3_valid[2]`` rising and
+largest on ``dec_stall`` falling, at every corner and in both modes.
+
+On the two outputs whose paths were printed at FF ``func``
+(``disp3_valid[2]`` and ``disp0_uop[0]``), the earliest and the latest path
+run through the same clock buffers, flop, inverter and output buffer. The
+kit gives each input pin's
+capacitance as a range (``BUFx12_ASAP7_75t_L`` at FF: 1.107 to 1.392 fF
+rising), and the min analysis loads every net with the low end, so the
+clock tree and the output path are both faster. Three outputs at FF
+``func``, flat at 4 fF and the tables read at 4 fF and the pin's
+capacitance:
+
+=================  ====  ======  ========  ======  ==========
+output             edge  latest  earliest  view    early view
+=================  ====  ======  ========  ======  ==========
+``dec_stall``      rise  265.82  254.15    264.61  252.94
+``br_ckpt_valid``  rise  255.34  247.79    255.18  247.63
+``disp0_uop[0]``   rise  224.26  216.33    224.03  216.10
+=================  ====  ======  ========  ======  ==========
+
+An early table is the view's table moved by a difference that the same
+flat session measured, so it keeps the view's error from the lumped wire,
+and the early view differs from flat timing exactly as the view does. The
+comparison shows that every table was moved on the right pin and edge by
+the right amount. It is not an independent measure of the earliest
+arrival, for which there is no second tool here.
+
 Broken copies
 ~~~~~~~~~~~~~
 
@@ -428,7 +516,14 @@ setup arc 20 ps off, a missing clock-to-output arc and a bus one bit short.
 The comparison with flat timing also fails on a copy of the FF ``func``
 view whose rising hold arc of ``dec_uop[15]`` is 10 ps short
 (``tests/cases/shift_hold_arc.py``), and ``make handoff`` requires the
-failure to name that arc. ``check_withdrawn.sh`` fails on
+failure to name that arc. It fails in the same way on a copy of the FF
+``func`` early view whose rising clock-to-output table of ``disp0_uop[0]``
+is 10 ps late, which would let a parent pass a hold path that fails
+(``tests/cases/shift_output_arc.py``)::
+
+   FAIL clock_to_output disp0_uop[0] rise at 4.33 fF: Liberty 226.10 ps, flat 216.33 ps, difference +9.77 ps
+
+``check_withdrawn.sh`` fails on
 ``tests/cases/withdrawn_macro.v`` (``make test-checks``).
 
 Not run on the views: the parent placement trial (next section) places
@@ -437,11 +532,10 @@ timed through the views against its own flat timing. The parent netlist above ha
 how OpenSTA loads an output pin. The comparison covers the arcs from
 ``clk`` to and from the ports at the SDC's load. It does not cover the
 clock-to-output tables at other loads, the output transition tables, the
-input pin capacitances or the clock tree arcs of ``clk``. The views carry
-no earliest clock-to-output, so a parent's hold check on an output of the
-block uses the latest figure, and nothing here measures how far apart the
-two are. The GDS and the database are the final stage's files byte for
-byte, and were not checked again here. The supply netlist was neither
+input pin capacitances or the clock tree arcs of ``clk``. The early views'
+transition tables are the views' own, from the latest paths. The GDS and
+the database are the final stage's files byte for byte, and were not
+checked again here. The supply netlist was neither
 simulated nor compared by LVS.
 
 Parent placement trial
@@ -487,10 +581,12 @@ block, and that area is counted separately.
 
 ``scripts/parent_summary.py`` turns the logs into one ``PARENT`` line a
 finding. A finding does not fail make. A trial that does not finish, or a
-missing or unparsed line, does. The script is shown failing on two trial
-logs in ``tests/cases``: ``parent_trial_no_route.log`` lacks its
-``GRT-0014`` line, and ``parent_trial_no_inset_guides.log`` lacks the
-inset's guide line.
+missing or unparsed line, does. The script is shown failing on four logs
+in ``tests/cases``: ``parent_trial_no_route.log`` lacks its ``GRT-0014``
+line, ``parent_trial_no_inset_guides.log`` lacks the inset's guide line,
+``parent_timing_no_fall.log`` lacks the falling arrival of the timing
+session below, and in ``parent_timing_max_only.log`` the min arrival
+equals the max.
 
 Results
 ~~~~~~~
@@ -651,6 +747,27 @@ joined layout, other insets than 0.5 um, the parent's standard cells in the
 notch (which ``check_placement`` may judge against the block's bounding
 box), the block's real metal in the band on the pins' tracks, the branch
 unit's supplies, and an abstract actually written by a later release.
+
+Views as max and min libraries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/parent_timing.tcl`` reads the kit's technology LEF and the abstract,
+then the FF ``func`` view with ``read_liberty -max`` and its early view with
+``read_liberty -min``. It links a parent that holds only the block, with
+``clk`` and ``br_ckpt_valid`` on its own ports, and takes the clock and the
+4 fF load from the block's SDC. The clock is propagated (Views), and the
+output has a budget of 0. The session prints the max and min arrival at
+the output for each edge. ``parent_summary.py`` fails when a line is
+missing or when the min arrival is not below the max, which would mean
+that OpenSTA did not take the early view as the min library.
+
+On rel-3's views, in the ``make handoff`` that built the early views::
+
+   PARENT timing: rename_stage_func_FF as max and rename_stage_func_FF_early as min library, clock-to-output of br_ckpt_valid at 4 fF: rise 255.18 ps max, 247.63 ps min; fall 257.51 ps max, 249.91 ps min
+
+These are the tables of the two views read at 4.04 fF, the load and the
+pin's capacitance, as the views' check reads them. Only this one output was
+timed in a parent, and no hold path through it was checked.
 
 Figures
 -------
