@@ -2,6 +2,7 @@
   "top": "rename_stage",
   "files": [
     "rtl/clock_gate.sv",
+    "rtl/macro_clock_gate.sv",
     "rtl/checkpoint_sram.sv",
     "rtl/map_merge.sv",
     "rtl/map_bank.sv",

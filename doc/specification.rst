@@ -266,7 +266,14 @@ test enable on ``scan_en``. They sit on the map banks, the stamps, the
 checkpoint register, the input buffer, the allocate-stage register and the
 dispatch output flops. The map banks and the stamps are enabled from their
 registered pending updates, and the checkpoint register by a checkpoint step
-in the allocate stage. The stamps take the frees and restore matches of a
+in the allocate stage. Each checkpoint macro has a gate of its own in
+``checkpoint_sram``, an ``ICGx8DC`` behind the ``macro_clock_gate`` wrapper,
+enabled by ``br_redirect_valid`` or a checkpoint write in the cycle. That
+enable is wider than the chip enable, which also needs the redirect's ID to
+be live, so the 64-way live select stays off the gates' enable. A macro
+whose chip enable is low neither reads nor writes and holds ``rd_out``, so
+it behaves the same with its clock running or stopped, and the restore in
+R+1 reads the word of the read in R as before. The stamps take the frees and restore matches of a
 cycle one cycle later, and a restore match reads through that pending
 update. Full
 scan uses SDFH flops in eight chains of equal length (711 or 712 flops

@@ -207,17 +207,23 @@ module checkpoint_store (
 
   // SRAM BANKS
   // A live redirect reads its checkpoint and drops a write of the same cycle.
+  // The clock enable leaves out the liveness check, so the 64-way live
+  // select stays off the gates' enable path.
+  logic       bank_clock_enable;
   logic       bank_enable;
   logic       bank_write;
   logic [5:0] bank_address;
 
-  assign bank_enable  = redirect | write_now;
-  assign bank_write   = announce;
-  assign bank_address = (redirect | ~write_now) ? br_redirect_ckpt : write_id;
+  assign bank_clock_enable = br_redirect_valid | write_now;
+  assign bank_enable       = redirect | write_now;
+  assign bank_write        = announce;
+  assign bank_address      = (redirect | ~write_now) ? br_redirect_ckpt : write_id;
 
   for (genvar m = 0; m < 8; m++) begin : gen_bank
     checkpoint_sram u_sram (
       .clk          (clk),
+      .clock_enable (bank_clock_enable),
+      .scan_en      (scan_en),
       .chip_enable  (bank_enable),
       .write_enable (bank_write),
       .address      (bank_address),

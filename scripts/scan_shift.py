@@ -179,7 +179,8 @@ def main():
     parser.add_argument("--kit", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--top", default="rename_stage")
-    parser.add_argument("--icg", default="tests/cases/ICGx2_ASAP7_75t_L.v")
+    parser.add_argument("--icg", nargs="+",
+                        default=["tests/cases/ICGx2_ASAP7_75t_L.v", "tests/cases/ICGx8DC_ASAP7_75t_L.v"])
     parser.add_argument("--sram", default="tb/fakeram7_128x64.sv")
     parser.add_argument("--cut", action="store_true", help="tie one scan input low first; the run must then fail")
     parser.add_argument("--seed", type=int, default=1)
@@ -197,7 +198,7 @@ def main():
     build = os.path.join(args.work, "obj")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "scan_shift_tb", "--Mdir", build, "--build-jobs", str(args.jobs),
-               "-o", "scan_shift", bench, netlist, models, physical, args.icg, args.sram]
+               "-o", "scan_shift", bench, netlist, models, physical, *args.icg, args.sram]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode:
         fail(f"verilator could not build the bench: {result.stderr.strip()[-3000:]}")
