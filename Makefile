@@ -114,17 +114,24 @@ ci-xcheck: $(BUILD)/synth/rename_stage.v
 # Fails on an SDC warning, an unconstrained endpoint, an illegal macro or an unconnected supply.
 CHECKS = $(BUILD)/place/checks
 ci-flow: $(CHECKS)/done.txt
-$(CHECKS)/inputs.sha: $(BUILD)/place/2_stitched.odb $(BUILD)/place/4_placed.odb flow/check_timing.tcl flow/check_physical.tcl scripts/check_floorplan.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(CHECKS)/inputs.sha: $(BUILD)/place/2_stitched.odb $(BUILD)/place/4_placed.odb flow/check_timing.tcl flow/check_physical.tcl scripts/check_floorplan.tcl \
+		tests/cases/break_macro_clock.tcl $(SDC_FILES) $(FLOW_COMMON)
 	@$(STAMP) $@ $^ THREADS=$(THREADS)
 $(CHECKS)/done.txt: $(CHECKS)/inputs.sha
 	$(call openroad,flow/check_timing.tcl,$(CHECKS)/timing_func.log,INPUT=$(BUILD)/place/2_stitched.odb MODE=func SDC=constraints/func.sdc REPORTS=$(CHECKS))
 	scripts/sdc_warnings.sh $(CHECKS)/timing_func.log
 	$(call openroad,flow/check_timing.tcl,$(CHECKS)/timing_shift.log,INPUT=$(BUILD)/place/2_stitched.odb MODE=shift SDC=constraints/shift.sdc REPORTS=$(CHECKS))
 	scripts/sdc_warnings.sh $(CHECKS)/timing_shift.log
+	$(call openroad,tests/cases/break_macro_clock.tcl,$(CHECKS)/break_macro_clock.log,INPUT=$(BUILD)/place/2_stitched.odb OUTPUT=$(CHECKS)/macro_unclocked.odb)
+	if env KIT=$(KIT) INPUT=$(CHECKS)/macro_unclocked.odb MODE=func SDC=constraints/func.sdc REPORTS=$(CHECKS)/macro_unclocked \
+		$(OPENROAD) flow/check_timing.tcl > $(CHECKS)/macro_unclocked.log 2>&1; then \
+		echo "FAIL check_timing.tcl passed a checkpoint macro left unclocked in func mode"; exit 1; fi
+	grep -q "^CHECK FAIL func" $(CHECKS)/macro_unclocked.log
 	$(call openroad,flow/check_physical.tcl,$(CHECKS)/physical.log,INPUT=$(BUILD)/place/2_stitched.odb GRID_ONLY=1)
 	$(call openroad,scripts/check_floorplan.tcl,$(CHECKS)/floorplan.log,FLOORPLAN_DB=$(BUILD)/floorplan/2_scan.odb INPUT=$(BUILD)/place/4_placed.odb)
 	scripts/check_withdrawn.sh $(BUILD)/synth/rename_stage.v
-	@grep -h "CHECK PASS" $(CHECKS)/*.log | tee $@
+	@{ grep -h "CHECK PASS\|set aside" $(CHECKS)/timing_*.log $(CHECKS)/physical.log $(CHECKS)/floorplan.log; \
+		grep -h "^CHECK FAIL" $(CHECKS)/macro_unclocked.log | sed 's/^/BROKEN /'; } | tee $@
 
 # FEED POINTS
 # signoff's [power] sources follow the feed points of the placed design's IR estimate.
@@ -154,7 +161,7 @@ signoff: $(FINAL)/rename_stage.gds
 	$(MAKE) -k --no-print-directory final congestion scan-shift own-checks handoff handoff-figures > $(BUILD)/signoff_parts.log 2>&1 & parts=$$!; \
 	$(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/full $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	wait $$parts || { status=1; tail -40 $(BUILD)/signoff_parts.log; }; \
-	grep -h "^PASS\|^FAIL\|^CUT\|^CHECK\|^XCHECK\|^SLVT\|^CONGESTION\|^TIMING\|^CLOCK\|^VIEW\|^PARENT\|^ARCS" $(BUILD)/signoff_parts.log; \
+	grep -h "^PASS\|^FAIL\|^CUT\|^CHECK\|^XCHECK\|^SLVT\|^CONGESTION\|^TIMING\|^CLOCK\|^HOLD\|^VIEW\|^PARENT\|^ARCS\|^EARLY" $(BUILD)/signoff_parts.log; \
 	exit $$status
 
 own-checks: $(FINAL)/done.txt

@@ -17,9 +17,10 @@ set setup_file $env(REPORTS)/check_setup_$mode.txt
 check_setup -verbose > $setup_file
 
 # OpenSTA passes no rising edge through an ICG whose SE is held high, so in shift mode the registers
-# behind the clock gates read as unclocked, and the scan inputs and scan outputs that they drive read
-# as unconstrained. Sign-off times them. Here they are counted and set aside, as are the D pins of
-# scan flops, which capture SI while SE is held high, so that only their scan paths count in shift mode.
+# and checkpoint macros behind the clock gates read as unclocked, and the pins that they drive or
+# capture read as unconstrained. Sign-off times them. Here they are counted and set aside, as are the
+# D pins of scan flops, which capture SI while SE is held high, so that only their scan paths count in
+# shift mode.
 proc source_instance {pin {net ""}} {
     while 1 {
         if {$net eq ""} { set net [get_nets -quiet -of_objects $pin] }
@@ -34,9 +35,24 @@ proc source_instance {pin {net ""}} {
 }
 
 proc gated_register {inst} {
-    if {$inst eq "" || ![string match SDFH* [get_property $inst ref_name]]} { return 0 }
-    set clock_source [source_instance [get_pins -of_objects $inst -filter "name == CLK"]]
+    global floorplan_macro_master
+    if {$inst eq ""} { return 0 }
+    set master [get_property $inst ref_name]
+    if {[string match SDFH* $master]} {
+        set clock_pin CLK
+    } elseif {$master eq $floorplan_macro_master} {
+        set clock_pin clk
+    } else {
+        return 0
+    }
+    set clock_source [source_instance [get_pins -of_objects $inst -filter "name == $clock_pin"]]
     expr {$clock_source ne "" && [string match ICG* [get_property $clock_source ref_name]]}
+}
+
+proc macro_pin {name} {
+    global floorplan_macro_master
+    set pin [get_pins -quiet $name]
+    expr {$pin ne "" && [get_property [get_cells -of_objects $pin] ref_name] eq $floorplan_macro_master}
 }
 
 proc behind_clock_gate {name} {
@@ -51,6 +67,7 @@ proc behind_clock_gate {name} {
 
 set problems 0
 set set_aside 0
+set macro_pins_aside 0
 set handle [open $setup_file]
 set section ""
 while {[gets $handle line] >= 0} {
@@ -61,7 +78,7 @@ while {[gets $handle line] >= 0} {
     set name [string trim $line]
     if {$name eq ""} continue
     if {$mode eq "shift" && [regexp {unclocked|unconstrained} $section] && [behind_clock_gate $name]} {
-        incr set_aside
+        if {[macro_pin $name]} { incr macro_pins_aside } else { incr set_aside }
         continue
     }
     puts "CHECK $mode: $section: $name"
@@ -69,7 +86,7 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-puts "CHECK $mode: $problems problems from check_setup, $set_aside registers behind clock gates set aside"
+puts "CHECK $mode: $problems problems from check_setup, $set_aside register pins and $macro_pins_aside macro pins behind clock gates set aside"
 puts [format "CHECK %s: WNS %.1f ps, TNS %.1f ps" $mode [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 if {$problems} {
     puts "CHECK FAIL $mode: check_setup reports unconstrained or unclocked items"
