@@ -6,13 +6,14 @@ $(BUILD)/cts/1_inputs.sha: $(BUILD)/place/4_placed.odb flow/cts.tcl flow/clock_b
 $(BUILD)/cts/1_cts.odb: $(BUILD)/cts/1_inputs.sha
 	$(call openroad,flow/cts.tcl,$(BUILD)/cts/1_cts.log,INPUT=$(BUILD)/place/4_placed.odb SDC=constraints/func.sdc OUTPUT=$@)
 
-$(CTS_REPORTS)/inputs.sha: $(BUILD)/cts/1_cts.odb flow/report_corner.tcl flow/port_registers.tcl $(SDC_FILES) $(FLOW_COMMON)
+$(CTS_REPORTS)/inputs.sha: $(BUILD)/cts/1_cts.odb flow/report_corner.tcl flow/port_registers.tcl scripts/hold_causes.tcl $(SDC_FILES) $(FLOW_COMMON)
 	@$(STAMP) $@ $^ THREADS=$(THREADS)
 $(CTS_REPORTS)/done.txt: $(CTS_REPORTS)/inputs.sha
 	$(call openroad,flow/report_corner.tcl,$(CTS_REPORTS)/cts_SS.log,INPUT=$(BUILD)/cts/1_cts.odb CORNER=SS STAGE=cts SDC=constraints/func.sdc REPORTS=$(CTS_REPORTS))
 	$(call openroad,flow/report_corner.tcl,$(CTS_REPORTS)/cts_FF.log,INPUT=$(BUILD)/cts/1_cts.odb CORNER=FF STAGE=cts SDC=constraints/func.sdc REPORTS=$(CTS_REPORTS))
 	$(call openroad,flow/report_corner.tcl,$(CTS_REPORTS)/cts_TT.log,INPUT=$(BUILD)/cts/1_cts.odb CORNER=TT STAGE=cts SDC=constraints/func.sdc REPORTS=$(CTS_REPORTS))
-	@grep -h "^TIMING\|^CLOCK" $(CTS_REPORTS)/cts_*.log | tee $@
+	$(call openroad,scripts/hold_causes.tcl,$(CTS_REPORTS)/hold_causes.log,INPUT=$(BUILD)/cts/1_cts.odb)
+	@grep -h "^TIMING\|^CLOCK\|^HOLD" $(CTS_REPORTS)/cts_*.log $(CTS_REPORTS)/hold_causes.log | tee $@
 
 # GLOBAL ROUTE
 ROUTE_REPORTS = $(BUILD)/route/reports
@@ -57,7 +58,7 @@ FINAL = $(BUILD)/final
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 final: $(FINAL)/done.txt
 $(FINAL)/inputs.sha: $(BUILD)/route/2_eco.odb flow/finish.tcl flow/timing_model.tcl flow/report_corner.tcl flow/port_registers.tcl \
-		scripts/stream_gds.py scripts/layout_picture.py $(SDC_FILES) $(FLOW_COMMON)
+		scripts/hold_causes.tcl scripts/stream_gds.py scripts/layout_picture.py $(SDC_FILES) $(FLOW_COMMON)
 	@$(STAMP) $@ $^ THREADS=$(THREADS)
 $(FINAL)/rename_stage.odb: $(FINAL)/inputs.sha
 	$(call openroad,flow/finish.tcl,$(FINAL)/finish.log,INPUT=$(BUILD)/route/2_eco.odb SDC=constraints/func.sdc OUTPUT=$(FINAL))
@@ -75,9 +76,10 @@ $(FINAL)/done.txt: $(FINAL)/rename_stage.odb $(FINAL)/rename_stage.gds
 	$(call openroad,flow/report_corner.tcl,$(FINAL)/reports/final_SS.log,INPUT=$(FINAL)/rename_stage.odb CORNER=SS STAGE=final SDC=constraints/func.sdc SPEF=$(FINAL)/rename_stage.spef REPORTS=$(FINAL)/reports)
 	$(call openroad,flow/report_corner.tcl,$(FINAL)/reports/final_FF.log,INPUT=$(FINAL)/rename_stage.odb CORNER=FF STAGE=final SDC=constraints/func.sdc SPEF=$(FINAL)/rename_stage.spef REPORTS=$(FINAL)/reports)
 	$(call openroad,flow/report_corner.tcl,$(FINAL)/reports/final_TT.log,INPUT=$(FINAL)/rename_stage.odb CORNER=TT STAGE=final SDC=constraints/func.sdc SPEF=$(FINAL)/rename_stage.spef REPORTS=$(FINAL)/reports)
+	$(call openroad,scripts/hold_causes.tcl,$(FINAL)/reports/hold_causes.log,INPUT=$(FINAL)/rename_stage.odb)
 	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL)/rename_stage.gds $(FINAL)/layout.png \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $$(tclsh scripts/kit_lefs.tcl $(KIT))
-	@grep -h "^TIMING\|^CLOCK" $(FINAL)/reports/final_*.log | tee $@
+	@grep -h "^TIMING\|^CLOCK\|^HOLD" $(FINAL)/reports/final_*.log $(FINAL)/reports/hold_causes.log | tee $@
 
 # SCAN SHIFT
 # Every chain is flushed on the placed and the final netlists, and the same bench must fail on a
@@ -86,7 +88,7 @@ SCAN = $(BUILD)/scan_shift
 scan-shift: $(SCAN)/done.txt
 $(SCAN)/placed.v: $(BUILD)/place/4_placed.odb flow/netlist.tcl
 	$(call openroad,flow/netlist.tcl,$(SCAN)/placed_netlist.log,INPUT=$< OUTPUT=$@)
-$(SCAN)/done.txt: $(SCAN)/placed.v $(FINAL)/rename_stage.odb scripts/scan_shift.py tests/cases/ICGx2_ASAP7_75t_L.v tb/fakeram7_128x64.sv
+$(SCAN)/done.txt: $(SCAN)/placed.v $(FINAL)/rename_stage.odb scripts/scan_shift.py tests/cases/ICGx2_ASAP7_75t_L.v tests/cases/ICGx8DC_ASAP7_75t_L.v tb/fakeram7_128x64.sv
 	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(SCAN)/placed.v --chains $(BUILD)/place/2_stitched.log \
 		--kit $(KIT) --work $(SCAN)/placed --jobs $(THREADS) > $(SCAN)/placed.log 2>&1 || { tail -20 $(SCAN)/placed.log; exit 1; }
 	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(FINAL)/rename_stage.v --chains $(BUILD)/cts/1_cts.log \

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_db $env(INPUT)
-set db [ord::get_db]
 set block [ord::get_db_block]
 
 # CORNERS
@@ -19,14 +18,23 @@ free_scan_enable
 # The platform estimates clock wires at 51 ohm/um, while the tree is routed on M4 and M5 at about 19.
 set_wire_rc -clock -layer M5
 
-# MACRO CLOCK PINS
+# MACRO CLOCK GATES
 # The tree builder would put the SRAMs on a macro tree of their own and clock them well ahead of the
-# registers, so their clock pins are taken off before the tree and hung on it afterwards.
-set macro_clock_pins {}
+# registers, so the clock gate in front of each one is taken off before the tree and hung on it afterwards.
+set macro_gates {}
 foreach inst [macro_insts $floorplan_macro_master] {
-    set iterm [$inst findITerm clk]
-    lappend macro_clock_pins $iterm
-    $iterm disconnect
+    set gate NULL
+    set gated_net [[$inst findITerm clk] getNet]
+    if {$gated_net ne "NULL"} {
+        foreach iterm [$gated_net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { set gate [$iterm getInst] }
+        }
+    }
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName] is not clocked by a clock gate"
+    }
+    lappend macro_gates [list $inst $gate]
+    [$gate findITerm CLK] disconnect
 }
 
 # CLOCK TREE
@@ -66,44 +74,6 @@ proc driver_inst {net} {
     return NULL
 }
 
-# Each SRAM gets a buffer of its own near its clock pin, driven from the same net as the leaf buffer
-# nearest the pin. The long wire puts the SRAMs 7 to 50 ps after the register mean at SS. That
-# stays, because their address and write-data inputs are the critical side: hung two levels higher,
-# within 13 ps of the mean, they missed setup by 74 ps.
-set clock_net [[$block findBTerm clk] getNet]
-set leaves [free_leaf_nets $clock_net]
-puts "CTS [llength $leaves] leaf nets on the free-running tree"
-set buffer_master [$db findMaster $cts_buffer]
-foreach iterm $macro_clock_pins {
-    set inst [$iterm getInst]
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach net $leaves {
-        set driver [driver_inst $net]
-        if {$driver eq "NULL"} continue
-        lassign [$driver getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $driver
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { error "no leaf buffer found for [$inst getName]" }
-    set parent [[$best findITerm A] getNet]
-    set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_${name}]
-    set net [odb::dbNet_create $block clknet_${name}]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation [expr {$pin_x > [lindex [$best getLocation] 0] ? $pin_x - 2000 : $pin_x + 1000}] $pin_y
-    $buffer setPlacementStatus PLACED
-    puts [format "CTS %s hung on %s, %.1f um from its leaf buffer" [$inst getName] [$parent getName] [microns $best_distance]]
-}
 global_connect
 detailed_placement
 
@@ -116,11 +86,58 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# MACRO CLOCK ARRIVAL
+# Each SRAM's clock gate is placed at its clock pin and hung as a sink on one of the free-running leaf
+# nets near the pin, the one whose arrival brings the macro nearest macro_clock_offset after the
+# register mean at SS. Address, write data and enables reach the macros late from the branch ports,
+# so a macro clocked earlier than that loses their setup, and one clocked later costs hold buffers at
+# FF on every macro input. A gate hung above the leaves behind a buffer of its own, where the BUFx12
+# that drove the pin before the macros were gated stood, clocks the macro about 100 ps after the mean.
+set macro_clock_offset 60.0   ;# ps after the register mean at SS
+set macro_gate_delay 38.0     ;# ps, ICGx8DC into the macro pin at SS
+set macro_leaf_reach 30.0     ;# um from the pin to a leaf buffer
+source [file join [file dirname [info script]] clock_branches.tcl]
+set clock_net [[$block findBTerm clk] getNet]
+set leaves [free_leaf_nets $clock_net]
+puts "CTS [llength $leaves] leaf nets on the free-running tree"
+set mean [register_mean [flop_insts]]
+foreach pair $macro_gates {
+    lassign $pair inst gate
+    set pin_box [[$inst findITerm clk] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set candidates {}
+    set nearest ""
+    foreach net $leaves {
+        set driver [driver_inst $net]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getLocation] x y
+        set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        if {$nearest eq "" || $distance < [lindex $nearest 2]} { set nearest [list $net $driver $distance] }
+        if {$distance <= $macro_leaf_reach} { lappend candidates [list $net $driver $distance] }
+    }
+    if {$nearest eq ""} { error "no leaf net found for [$inst getName]" }
+    if {![llength $candidates]} { set candidates [list $nearest] }
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net driver distance
+        set estimate [expr {[pin_arrival $driver Y] + $macro_gate_delay - $mean}]
+        set miss [expr {abs($estimate - $macro_clock_offset)}]
+        if {$best eq "" || $miss < [lindex $best 3]} { set best [list $net $driver $distance $miss $estimate] }
+    }
+    lassign $best net driver distance miss estimate
+    [$gate findITerm CLK] connect $net
+    set gate_width [[$gate getMaster] getWidth]
+    $gate setLocation [expr {$pin_x > [lindex [$driver getLocation] 0] ? $pin_x - 1000 - $gate_width : $pin_x + 1000}] $pin_y
+    $gate setPlacementStatus PLACED
+    puts [format "CTS %s of %s hung on %s, %.1f um from its leaf buffer, %d leaves in reach, estimate %.1f ps after the mean" \
+        [$gate getName] [$inst getName] [$net getName] $distance [llength $candidates] $estimate]
+}
+
 # INPUT PORT REGISTERS
 # Input budgets count from the mean arrival with no hold time outside, so a register clocked after
 # the mean needs hold buffers on each input bit, and one far after it leaves the port window. Those
 # more than 20 ps late at SS, with setup to spare, are hung higher.
-source [file join [file dirname [info script]] clock_branches.tcl]
 set flops [flop_insts]
 set mean [register_mean $flops]
 set functional_inputs [get_ports {dec_valid* dec_uop* br_redirect* br_release* ret_free* disp*_credit*}]

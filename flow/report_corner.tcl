@@ -71,6 +71,9 @@ set high [tcl::mathfunc::max {*}$values]
 out "CLOCK $stage $corner registers [llength $values], latency min [figure $low] mean [figure $mean] max [figure $high] ps, spread [figure [expr {$high - $low}]] ps"
 set values [dict values $macro_arrival]
 out "CLOCK $stage $corner macros [llength $values], latency min [figure [tcl::mathfunc::min {*}$values]] max [figure [tcl::mathfunc::max {*}$values]] ps"
+dict for {name arrival} $macro_arrival {
+    out "CLOCK $stage $corner macro $name [figure $arrival] ps, [figure [expr {$arrival - $mean}]] ps after the register mean"
+}
 set values [dict values $gate_arrival]
 out "CLOCK $stage $corner clock gates [llength $values], latency min [figure [tcl::mathfunc::min {*}$values]] max [figure [tcl::mathfunc::max {*}$values]] ps"
 out "CLOCK $stage $corner worst clock pin slew [figure $worst_slew] ps at $worst_slew_pin"
