@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers with no part in it,
 who had only the requirements and the plan and worked concrete cases through
-it. A second reading of the plan added cases C1 to C4. Each row gives the
+it. A second reading of the plan added cases C1 to C4. The plan for release
+1.2, which gates the checkpoint macros' clocks, was reviewed the same way and
+added F12 to F16. Each row gives the
 failing case, its severity, the fix now in the specification, and the test
 or run that covers it. Bench cases are runs of ``tb/rename_stage_tb.sv``
 (``+test=review`` unless another run is named), and each prints its label as
@@ -132,3 +134,53 @@ it starts.
      - The checkpoint holds the configuration including writes of older
        slots of the group and excluding younger ones.
      - Case C4, both slot orders, threshold and enables.
+   * - F12
+     - With ``scan_en`` held at 1, OpenSTA passes no edge through a clock
+       gate, so the flow's shift check would see every gated macro
+       unclocked and its input pins as unconstrained endpoints, and fail.
+     - serious
+     - The flow's check sets macro pins behind a gate aside by the rule it
+       uses for gated registers and prints their count. Signoff and the
+       shift views still time them.
+     - ``make ci-flow``: the shift check passes and prints the count, and a
+       stitched database whose first macro gate has lost its clock fails the
+       ``func`` check (``tests/cases/break_macro_clock.tcl``).
+   * - F13
+     - An ``ICGx2`` in place of the ``BUFx12`` that drove each macro pin is
+       about 40 ps slower at SS and 15 ps at FF, which moves the macro clock
+       late. Setup is lost on the restore read, and the macro inputs lose
+       hold at FF.
+     - serious
+     - The macro gate is an ``ICGx8DC`` in a wrapper of its own. The flow
+       hangs it by query as a sink of a free-running leaf net near the pin,
+       chosen by measured arrival, and prints each macro's clock arrival
+       against the register mean at every corner.
+     - The arrival table after the tree and at the final stage; hold buffers
+       on macro-pin paths at most 1,061; setup of the restore read and the
+       macro inputs in the release run.
+   * - F14
+     - The power estimate assumed 40% branch groups. The workload run has
+       50% and no redirect, so the gates are open about half the cycles.
+     - moderate
+     - The saving is taken as about 8.6 mW and the target as at most 43 mW.
+     - Signoff's power on the workload in the release run, with the macros'
+       share before and after.
+   * - F15
+     - Earliest clock-to-output arcs could not be built as planned, because
+       ``write_timing_model`` writes the latest figure only and the views
+       check rejects a second arc on a pin.
+     - moderate
+     - A separate early view for each corner and mode, from the earliest
+       arrival at each output in flat timing. The flat comparison and the
+       views check cover them.
+     - ``make handoff``: the views check on the early views, a broken copy
+       with one early arc 10 ps late failing, and the parent trial loading
+       both views.
+   * - F16
+     - The plan gave two restore figures, 3 cycles with a spare and 4
+       against 4.
+     - moderate
+     - The restore table and figure are 4 with no spare cycle, as the
+       specification already gives them.
+     - Run ``restore``: the restore figure for all 64 checkpoints (bench
+       unchanged).
