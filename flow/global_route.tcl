@@ -54,11 +54,26 @@ puts [format "GLOBAL before repair setup WNS %.1f ps TNS %.1f ps hold WNS %.1f p
 # nets routed again incrementally. Hold gets 11 ps, because paths read up to 4.7 ps worse once
 # extracted and the block keeps 6 ps at FF for the parent. A hold buffer after routing would cost a
 # pass of the detailed router.
+#
+# The router's edge usage goes wrong once repair_timing has undone moves in an incremental session: a
+# hold repair after it in the same session stopped on GRT-0228 (a usage of 65535 on one edge), and ending
+# the session stopped on GRT-0116. So setup is repaired in a session whose routes are then dropped and
+# built again from scratch, and hold in a second incremental session on those routes.
 set hold_margin 11                        ;# ps
-if {[sta::worst_slack_cmd max] < 0 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+if {[sta::worst_slack_cmd max] < 0} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -repair_tns 100
+    detailed_placement
+    global_connect
+    if {[catch {global_route -end_incremental} message]} { puts "GLOBAL setup session ended on: $message" }
+    global_route -congestion_iterations 50 -congestion_report_file $env(REPORTS)/congestion_setup.rpt
+    estimate_parasitics -global_routing
+    puts [format "GLOBAL after setup repair, routed again: setup WNS %.1f ps hold WNS %.1f ps" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+    global_route -start_incremental
     repair_hold -hold_margin $hold_margin
     detailed_placement
     global_connect
