@@ -155,8 +155,10 @@ Clock
 -----
 
 ``clk`` is the only clock: ``core_clk`` at 1.25 ns in ``func`` and
-``shift_clk`` at 10 ns in ``shift``. Its tree reaches 5,692 registers,
-22 clock gates and the eight macros. The port budgets count from the mean
+``shift_clk`` at 10 ns in ``shift``. Its tree reaches 5,692 registers
+and 30 clock gates, eight of which clock one macro each. From release 1.2
+a macro's gate opens only in a cycle with ``br_redirect_valid`` or a
+checkpoint write, and every gate is open while ``scan_en`` is 1. The port budgets count from the mean
 register arrival, midway between early and late, which the constraints take
 from ``/opt/signoff/sdc.tcl`` behind the ``BUFx2_ASAP7_75t_R`` that they put
 on every input, ``clk`` too. The Liberty views are written without that

@@ -143,9 +143,13 @@ Open:
   ran the router's whole first pass and over a million markers, so the ECO
   only swaps threshold voltages at fixed footprint.
 - **Views in a parent.** The parent trial placed and globally routed the
-  abstract only; no parent was routed in detail or timed through the
-  views. The views carry no earliest clock-to-output arc, so a parent's hold
-  check on a block output uses the latest figure
+  abstract only; no parent was routed in detail. A small parent session
+  reads the FF `func` view as its max library and the early view as its
+  min library and times one block output through them; no hold path of a
+  parent was timed. The early views shift each output's clock-to-output
+  table by the difference measured at the SDC's 4 fF load, so at other
+  loads the early figure is an estimate, and their check compares them
+  with the same flat run that they were built from
   ([integration](doc/integration.rst)).
 
 ## Building and testing
@@ -165,7 +169,7 @@ outside the checkout.
 | `make power-sources` | signoff's IR feed points, from the placed design's microbump model |
 | `make test-checks` | the project's own checks on bad inputs |
 | `make pictures` | redraws the committed layout pictures `doc/layout.png` and `doc/layout_small.png` from the final GDS |
-| `make handoff` | the views for core integration in `$(BUILD)/handoff` with their checksums, after the checks of the views, and the parent placement trial (`make parent-trial`) ([integration](doc/integration.rst)) |
+| `make handoff` | the views for core integration in `$(BUILD)/handoff` (with an early view beside each Liberty view) and their checksums, after the checks of the views, and the parent placement trial (`make parent-trial`) ([integration](doc/integration.rst)) |
 
 Every stage reruns when the content of its inputs changes, not their dates.
 Runs repeat exactly at a fixed `THREADS` (8 unless given).
