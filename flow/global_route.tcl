@@ -57,19 +57,21 @@ puts [format "GLOBAL before repair setup WNS %.1f ps TNS %.1f ps hold WNS %.1f p
 #
 # The router's edge usage goes wrong once repair_timing has undone moves in an incremental session: a
 # hold repair after it in the same session stopped on GRT-0228 (a usage of 65535 on one edge), and ending
-# the session stopped on GRT-0116. So setup is repaired in a session whose routes are then dropped and
-# built again from scratch, and hold in a second incremental session on those routes.
+# the session stopped on GRT-0116. So setup is repaired in sessions whose routes are then dropped and
+# built again from scratch, and hold in a last incremental session on those routes. Routed again, the
+# first repair's -0.2 ps read -28.7 ps, so a second round repairs on the clean routes.
 set hold_margin 11                        ;# ps
-if {[sta::worst_slack_cmd max] < 0} {
+set setup_rounds 2
+for {set round 1} {$round <= $setup_rounds && [sta::worst_slack_cmd max] < 0} {incr round} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -repair_tns 100
     detailed_placement
     global_connect
-    if {[catch {global_route -end_incremental} message]} { puts "GLOBAL setup session ended on: $message" }
-    global_route -congestion_iterations 50 -congestion_report_file $env(REPORTS)/congestion_setup.rpt
+    if {[catch {global_route -end_incremental} message]} { puts "GLOBAL setup round $round ended on: $message" }
+    global_route -congestion_iterations 50 -congestion_report_file $env(REPORTS)/congestion_setup_$round.rpt
     estimate_parasitics -global_routing
-    puts [format "GLOBAL after setup repair, routed again: setup WNS %.1f ps hold WNS %.1f ps" \
+    puts [format "GLOBAL after setup round %d, routed again: setup WNS %.1f ps hold WNS %.1f ps" $round \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
