@@ -4,7 +4,10 @@
 
 **Release 1.1 (commit 2e2d7c1, run rel-3) is the signed-off release: the
 L-shaped die, SIGNOFF PASS under signoff's release bars with nothing
-open.** A fresh clone of 2e2d7c1 with `build` linked to an empty folder
+open.** Release 1.2 gates the checkpoint macros' clocks and adds early
+hand-off views; its release run rel-4 is recorded in
+[runs/rel4.rst](runs/rel4.rst), and the table below stays rel-3's until
+that run has signed off. A fresh clone of 2e2d7c1 with `build` linked to an empty folder
 ran `make signoff THREADS=8 RELEASE=1` once, from synthesis to the whole
 signoff run, with the project's own scripts, the hand-off views and their
 checks passing in the same run. Hold at FF is +8.0 ps in both modes. The
