@@ -16,7 +16,9 @@ those of release 1.0 (run rel-1, the bounding rectangle with the notch held
 out) and the earlier run full-1 (``runs/index.rst``). The worked examples
 in the text, the hand check of a hold arc's sign and the small parent
 netlist that loads an output, were made on rel-1's views and were not
-repeated on rel-3's.
+repeated on rel-3's. Release 1.2 (run rel-4, ``runs/rel4.rst``) has its own
+column in that table, and the views checks and early views of rel-4 are
+given in its run record.
 
 Views
 -----
@@ -332,8 +334,9 @@ Estimates and limits
   at 1 instead and leave the gates' SE free. ``scan_en`` then has arcs into
   the clock gates. The ``shift`` SDC in the folder keeps the case on the port,
   as signoff reads it.
-- The block is signed off (rel-3), with hold inside it at FF of +8.0 ps
-  in both modes (between two scan flops of ``u_free_stamp``). The views carry the block's port
+- The block is signed off (rel-4, release 1.2), with hold inside it at FF
+  of +7.6 ps in both modes (``alloc_payload[14]_reg`` to a scan input of
+  the input buffer; +8.0 ps in rel-3). The views carry the block's port
   arcs, not its inner paths. Flat timing of a parent, with its own clock
   edge at ``clk`` and both levels' parasitics, can read hold inside a
   block a few ps worse than the block's own run, so the parent's flat run
@@ -774,8 +777,9 @@ timed in a parent, and no hold path through it was checked.
 Figures
 -------
 
-One row for each figure that the parent uses. The rel-3 column, release
-1.1, is the one that the hand-off holds. Each column comes from its run's
+One row for each figure that the parent uses. The rel-4 column, release
+1.2, is the one that the hand-off holds; the text above gives rel-3's
+figures unless it names rel-4. Each column comes from its run's
 signoff report and from ``make handoff-figures``
 (``scripts/view_figures.py``), which reads the views' summary and the
 ``func`` Liberty views, and the arcs from the views' checks; the text above
@@ -786,70 +790,86 @@ row reads the table at the load and the pin's own capacitance in rel-3
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - figure
      - full-1
      - rel-1 (equal to full-2)
      - rel-3 (release 1.1)
+     - rel-4 (release 1.2)
 
    * - setup WNS at SS, signoff
      - -15.3 ps
      - +15.5 ps
      - +8.5 ps
+     - +4.0 ps
    * - hold WNS at FF, signoff
      - -0.1 ps
      - +4.8 ps
      - +8.0 ps
+     - +7.6 ps
    * - mean register arrival behind BUFx2, SS / TT / FF
      - 332.4 / 240.9 / 189.5 ps
      - 329.8 / 239.8 / 189.2 ps
      - 317.1 / 229.9 / 180.7 ps
+     - 315.1 / 228.7 / 180.1 ps
    * - mean register arrival with a sharp edge, SS / TT / FF
      - 268.7 / 204.0 / 166.9 ps
      - 266.7 / 203.4 / 167.0 ps
      - 254.3 / 193.6 / 158.6 ps
+     - 252.1 / 192.3 / 157.8 ps
    * - insertion delay in the views, min to max, SS
      - 241.7 to 348.3 ps
      - 245.5 to 354.2 ps
      - 222.4 to 331.8 ps
+     - 218.5 to 345.8 ps
    * - insertion delay in the views, min to max, TT
      - 182.6 to 270.9 ps
      - 185.1 to 283.8 ps
      - 169.2 to 262.2 ps
+     - 166.4 to 269.1 ps
    * - insertion delay in the views, min to max, FF
      - 148.3 to 226.7 ps
      - 150.1 to 243.7 ps
      - 138.0 to 222.5 ps
+     - 135.6 to 225.4 ps
    * - ``clk`` pin capacitance at SS
      - 14.3 fF
      - 14.2 fF
      - 14.3 fF
+     - 14.1 fF
    * - setup arc of ``dec_uop[15]`` at SS, rise, view / flat
      - -126.27 / -126.27 ps
      - -135.07 / -135.07 ps
      - -92.94 / -92.94 ps
+     - -126.94 / -126.94 ps
    * - setup arc of ``br_redirect_ckpt[0]`` at SS, rise, view / flat
      - 290.95 / 290.95 ps
      - 286.95 / 286.95 ps
      - 308.61 / 308.61 ps
+     - 321.39 / 321.39 ps
    * - the same with the block's derates, flat
      - 319.70 ps
      - 325.92 ps
      - 345.62 ps
+     - 349.29 ps
    * - clock-to-output of ``disp0_uop[0]`` at SS, rise, 4 fF, view / flat
      - 377.62 / 378.76 ps
      - 376.83 / 378.05 ps
      - 387.65 / 387.88 ps
+     - 359.38 / 359.61 ps
    * - static IR drop on the workload, signoff
      - 2.18% (15.3 mV)
      - 2.17% (15.2 mV)
      - 2.17% (15.2 mV)
+     - 1.52% (10.7 mV)
    * - IR drop left for the parent
      - 0.82% (5.7 mV)
      - 0.83% (5.8 mV)
      - 0.83% (5.8 mV)
+     - 1.48% (10.3 mV)
    * - power on the workload
      - 50.4 mW
      - 50.0 mW
      - 50.1 mW
+     - 40.3 mW

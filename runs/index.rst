@@ -199,3 +199,13 @@ standard cells, taps and macros.
      - 0
      - 10,648
      - ``rel3.rst``
+   * - rel-4
+     - 40b57cd
+     - release run of release 1.2 (gated checkpoint macros), resumed once at global route; signoff PASS in a ``--record`` run, release bars in a run of their own
+     - +4.0
+     - 0.0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 10,727
+     - ``rel4.rst``

@@ -2,17 +2,16 @@
 
 <a href="doc/layout.png"><img src="doc/layout_small.png" alt="Final layout of rename_stage" width="360"></a>
 
-**Release 1.1 (commit 2e2d7c1, run rel-3) is the signed-off release: the
-L-shaped die, SIGNOFF PASS under signoff's release bars with nothing
-open.** Release 1.2 gates the checkpoint macros' clocks and adds early
-hand-off views; its release run rel-4 is recorded in
-[runs/rel4.rst](runs/rel4.rst), and the table below stays rel-3's until
-that run has signed off. A fresh clone of 2e2d7c1 with `build` linked to an empty folder
-ran `make signoff THREADS=8 RELEASE=1` once, from synthesis to the whole
-signoff run, with the project's own scripts, the hand-off views and their
-checks passing in the same run. Hold at FF is +8.0 ps in both modes. The
-record of the run is [runs/rel3.rst](runs/rel3.rst); release 1.0 (commit
-bdb877b, the bounding rectangle with the notch held out) is kept in
+**Release 1.2 (commit c9d0745, run rel-4) gates the checkpoint macros'
+clocks: power on the workload falls from 50.1 to 40.3 mW, and the hand-off
+gains early Liberty views. `signoff run --release` on its final build gave
+SIGNOFF PASS with nothing open (29 passed).** Run rel-4
+built the design once from a fresh clone with `make signoff THREADS=14`;
+it was stopped once in global route and resumed there after a flow
+change, and its signoff was run twice on the final build, first with
+`--record` and then with `--release` (runs/rel4.rst). Release 1.1 (commit
+2e2d7c1, run rel-3, [runs/rel3.rst](runs/rel3.rst)) stays buildable from
+its own commit, and release 1.0 (commit bdb877b) is kept in
 [runs/release.rst](runs/release.rst).
 
 Damask-REN (`rename_stage`) is the six-wide rename and cluster-steering stage
@@ -24,7 +23,7 @@ macros, and a redirect restores the map and free lists from them. The block
 is one flat level on ASAP7 at 800 MHz in an L-shaped outline, so its timing
 is already flat.
 
-The picture (drawn from the GDS of run rel-3 by `make pictures`, with
+The picture (drawn from the GDS of run rel-4 by `make pictures`, with
 `scripts/layout_picture.py`) shows the L-shaped die: the eight checkpoint
 macros in two columns, map banks on the west edge and free vectors against
 the notch, the placed cells, the M8 and M9 supply straps and the notch in
@@ -33,54 +32,51 @@ full-1 are in [doc/placed_units.png](doc/placed_units.png).
 
 ## Targets and measured results
 
-Figures come from run rel-3: a fresh clone of commit 2e2d7c1, `build`
-linked to an empty folder, and `make signoff THREADS=8 RELEASE=1`, which
-built every stage once. The placement and tree figures come from `make
-place cts THREADS=8` on the same build, which built only their reports
-(its databases for those two stages are byte for byte rel-2's). Hold
-buffers are counted in the final database by `scripts/hold_causes.tcl`.
-Release 1.0's table is in [runs/release.rst](runs/release.rst), rel-2's in
-[runs/rel2.rst](runs/rel2.rst).
+Figures come from run rel-4 (runs/rel4.rst): signoff's figures from its
+`--record` run on rel-4's final build, the flow's from its stage logs and
+reports. The tree figures come from the tree reports of the development
+build, whose tree database is byte for byte rel-4's. Hold buffers are
+counted in the final database by `scripts/hold_causes.tcl`. Release 1.1's
+table is in [runs/rel3.rst](runs/rel3.rst).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | 6 micro-ops a cycle | 6.000 | rel-3 (bench workload) |
-| decode to dispatch latency | at most 5 cycles | 4 (5 for split groups) | rel-3 (bench) |
-| redirect to first renamed group | at most 4 cycles | 4, all 64 checkpoints restored | rel-3 (bench restore) |
-| bench, coverage, mutants | signoff bars | pass, two equivalent survivors | rel-3 |
-| cells | about 50,000 (planned 58,669, doc/specification.rst) | 58,669 synthesized, 59,185 placed, 62,770 in the final database | rel-3 |
-| outline | L, notch at the northeast for the branch unit | DIEAREA, core and rows are the L; no cell, rail, strap, pin or wire over the notch (scripts/check_floorplan.tcl on the final database and DEF) | rel-3 |
-| starting utilization over the L | 52% | 52.1% after placement | rel-3 |
-| core clock at SS with OCV | 1.25 ns | WNS -6.5 ps after placement, +10.5 ps after the tree, -4.1 ps at global route (-70.0 before repair), -5.7 ps routed and extracted, +8.5 ps after the ECO | rel-3 |
-| hold after the tree | met at SS and FF | +5.2 ps at SS, +3.1 ps at FF | rel-3 |
-| hold buffers | fewer than 2,000 | **2,759**, missed: 1,697 after the tree and 1,062 at global route | rel-3 |
-| clock pin slew at TT | at most 60 ps | 24.7 ps after the tree | rel-3 |
-| port registers against the register mean | within 5% of the period | 52.5 ps at SS after the tree (flow estimate); 24 over 50 ps routed, brought inside by 8 clock-buffer swaps in the ECO | rel-3 |
-| global route | no overflow | 0 overflow | rel-3 |
-| static IR drop, flow estimate | within 3% | 2.07% (vectorless) | rel-3 |
-| detailed routing | no violations | 0 markers (24,357 after the first pass) | rel-3 |
-| setup, signoff | met at every corner, both modes | +8.5 ps at SS, +175.5 ps at TT, +259.6 ps at FF (func); shift +7.3 ns | rel-3 |
-| hold, signoff | met at every corner, both modes | +18.3 ps at SS, +12.2 ps at TT, +8.0 ps at FF (func and shift) | rel-3 |
-| hold at FF for the parent | at least +6 ps, both modes | +8.0 ps in both | rel-3 |
-| DRC, LVS, routing | signoff | pass, 0 violations; the deck ran on 58 of the die's 289 windows, as signoff's rule for a die of this size says (40,100 stock-class markers not judged; ASAP7 has no antenna rules) | rel-3 |
-| clocks, electrical | signoff | pass; port skew 47.8 ps (limit 62.5), clock-pin slew 27.4 ps, no slew or capacitance over the limits | rel-3 |
-| static IR drop, signoff | within 3% | 2.17% (15.2 mV) on the workload | rel-3 |
-| power on the workload | reported | 50.1 mW, 30.3 mW of it in the macros | rel-3 |
-| die area | at most 26,754 um2 | 26,754 um2 as signoff measures it (the bounding box, 163.512 x 163.620 um); the L itself is 20,065 um2 | rel-3 |
-| utilization over the L, final | reported | 54.5% (cells, taps, macros) | rel-3 |
-| SLVT share, final | at most 35% | 1.4% of 62,770 cells (SLVT 859) | rel-3 |
-| scan shift | every chain | pass on the placed and final netlists; fails on a cut chain | rel-3 |
-| four-state run, final netlist | no unknown control output | pass (404 cycles, 0 failures) | rel-3 |
-| withdrawn shape absent | none in netlist, DEF, GDS | none | rel-3 |
-| hand-off views | checks pass | LEF, netlist and Liberty pins agree; every arc of the six Liberty views (func and shift at SS, TT, FF; 3,084 and 3,088 a view) within 3 ps of flat timing, largest -1.49 ps (`dec_stall` clock-to-output at SS) | rel-3 |
-| parent placement trial | reported | stand-in branch unit in the notch clears the abstract's obstructions; abutting pins are joined by abutment and not routed; with pins inset 0.5 um global route routes all 21 nets from the notch with no overflow; the kit's LEF drops the L footprint (ODB-0176) and `check_placement` passes overlapping blocks (doc/integration.rst) | rel-3 |
+| throughput | 6 micro-ops a cycle | 6.000 | rel-4 (bench workload) |
+| decode to dispatch latency | at most 5 cycles | 4 (5 for split groups) | rel-4 (bench) |
+| redirect to first renamed group | at most 4 cycles | 4, all 64 checkpoints restored | rel-4 (bench restore) |
+| bench, coverage, mutants | signoff bars | pass, two equivalent survivors | rel-4 |
+| cells | about 50,000 (planned 58,669, doc/specification.rst) | 58,643 synthesized (signoff's count), 62,824 in the final database | rel-4 |
+| outline | L, notch at the northeast for the branch unit | DIEAREA, core and rows are the L; nothing of the block over the notch (scripts/check_floorplan.tcl on the final database and DEF) | rel-4 |
+| core clock at SS with OCV | 1.25 ns | -10.9 ps after the tree; -9.0 ps at global route (-107.5 before repair, scan_en free); +4.0 ps at signoff | rel-4 |
+| hold after the tree | met at SS and FF | +12.1 ps at SS, +4.8 ps at FF | rel-4 |
+| hold buffers, all | at most 2,759 (release 1.2); aim fewer than 2,000 | 2,728; the aim of 2,000 is missed | rel-4 |
+| hold buffers on macro-pin paths | at most 1,061 (release 1.2) | **1,147, missed** (142 at a macro pin, 1,005 through logic) | rel-4 |
+| macro clock after the register mean | release 1.1's window (final: +30 to +78 ps at SS, +19 to +65 ps at FF) | **+53 to +95 ps at SS, +32 to +69 ps at FF, later than release 1.1** | rel-4 (final reports) |
+| clock pin slew at TT | at most 60 ps | 35.8 ps after the tree (at a macro gate), 27.8 ps at signoff | rel-4 |
+| global route | no overflow | 0 overflow | rel-4 |
+| detailed routing | no violations | 0 markers (24,348 after the first pass) in 1 h 10 min at 14 threads | rel-4 |
+| setup, signoff | met at every corner, both modes | +4.0 ps at SS, +168.6 ps at TT, +240.5 ps at FF (func); shift +7.3 ns | rel-4 |
+| hold, signoff | met at every corner, both modes | +21.3 ps at SS, +12.8 ps at TT, +7.6 ps at FF (func and shift) | rel-4 |
+| hold at FF for the parent | at least +6 ps, both modes | +7.6 ps in both | rel-4 |
+| DRC, LVS, routing | signoff | pass, 0 violations; the deck ran on 58 of the die's 289 windows (40,612 stock-class markers not judged; ASAP7 has no antenna rules) | rel-4 |
+| clocks, electrical | signoff | pass; port skew 46.4 ps (limit 62.5), clock-pin slew 27.8 ps | rel-4 |
+| static IR drop, signoff | within 3% | 1.52% (10.7 mV) on the workload | rel-4 |
+| power on the workload at TT | at most 43 mW (release 1.2) | 40.3 mW, 20.8 mW of it in the macros (50.1 and 30.3 mW in release 1.1) | rel-4 |
+| die area | at most 26,754 um2 | 26,754 um2 as signoff measures it (the bounding box); the L itself is 20,065 um2 | rel-4 |
+| utilization over the L, final | reported | 54.9% (cells, taps, macros) | rel-4 |
+| SLVT share, final | at most 35% | 1.9% of 62,824 cells (SLVT 1,173) | rel-4 |
+| scan shift | every chain | pass on the placed and final netlists; fails on a cut chain | rel-4 |
+| four-state run, final netlist | no unknown control output | pass | rel-4 |
+| withdrawn shape absent | none in netlist, DEF, GDS | none | rel-4 |
+| hand-off views | checks pass | LEF, netlist and Liberty pins agree; every arc of the six Liberty views and the six early views (func and shift at SS, TT, FF; 3,084 and 3,088 a view) within 3 ps of flat timing, largest -1.70 ps (`dec_stall` clock-to-output at SS); broken copies fail | rel-4 |
 
-Run records are in [runs/](runs/index.rst): release 1.1 in
+Run records are in [runs/](runs/index.rst): release 1.2 in
+[runs/rel4.rst](runs/rel4.rst), release 1.1 in
 [runs/rel3.rst](runs/rel3.rst), the first routed L-shaped die in
 [runs/rel2.rst](runs/rel2.rst), release 1.0 in
 [runs/release.rst](runs/release.rst), the closure studies in
 [runs/closure.rst](runs/closure.rst) and the L-die trial in
-[runs/ltrial.rst](runs/ltrial.rst). The congestion map of rel-3's global
+[runs/ltrial.rst](runs/ltrial.rst). The congestion map of rel-4's global
 route, drawn by `make congestion`, is
 [runs/congestion.png](runs/congestion.png):
 route-guide demand over tracks on the worst layer, averaged over 2.3 um
@@ -103,13 +99,13 @@ Closed:
   from (81.756, 81.810) to the die's northeast corner, L of 20,065 um2.
   DIEAREA, core and rows are the L, the rows east of the notch stop one
   row below it, and routing blockages start at its edges. Routed, DRC and
-  LVS clean in rel-3, with nothing of the block over the notch and the top
+  LVS clean in rel-3 and rel-4, with nothing of the block over the notch and the top
   row east of the notch holding both rails with their vias
   ([integration](doc/integration.rst), Outline).
 - Setup and hold after routing at every corner in both modes, repaired by
   threshold swaps at fixed footprint on extracted parasitics
-  (runs/closure.rst), with hold at FF of +8.0 ps in both modes, over the
-  +6 ps that a parent's flat run may lose. The scan inputs get their own
+  (runs/closure.rst), with hold at FF of +7.6 ps in both modes in rel-4
+  (+8.0 ps in rel-3), over the +6 ps that a parent's flat run may lose. The scan inputs get their own
   hold margin at global route, and the routing ECO reads its constraints on
   extracted parasitics (runs/rel3.rst).
 - Hand-off views (`make handoff`, [integration](doc/integration.rst)):
@@ -120,22 +116,31 @@ Closed:
   fresh clone and an empty build folder reached SIGNOFF PASS under the
   release bars with nothing open (rel-3). Release 1.0 (commit bdb877b,
   rel-1) is rebuilt from its own commit (runs/release.rst).
+- **Release 1.2, gated checkpoint macros** (rel-4): each macro's clock
+  passes an `ICGx8DC` enabled by a redirect or a checkpoint write; the
+  bench figures are unchanged, power on the workload is 40.3 mW against
+  the target of 43, and signoff passes (runs/rel4.rst). The hand-off adds
+  an early view for each corner and mode.
 
 Open:
-- **Hold buffers.** 2,759 in release 1.1, 2,754 in rel-2 and 2,599 in
-  release 1.0, over the aim of 2,000 (7,666 in full-1). 1,062 come from
-  global route's hold repair (margin 11 ps), 655 of them on scan flops' SI pins. The aim
-  is the project's, not a signoff check, so it has no row in
-  signoff/pending. Earlier figures of 1,706 and 2,112 read the
-  global route's log line (RSZ-0032), which undercounts its own repair;
-  the counts here are the databases' (runs/rel3.rst).
+- **Hold buffers.** 2,728 in release 1.2 (2,759 in release 1.1), over the
+  project's aim of 2,000, and 1,147 of them on macro-pin paths, over
+  release 1.2's target of 1,061. The macro clocks stand 53 to 95 ps after
+  the register mean at SS in the final database, later than release 1.1's
+  30 to 78 ps: the flow hangs each macro's gate for 60 ps after the mean
+  at SS and leaves out the wire to the gate, 10 to 20 ps. Neither is a
+  signoff check, so neither has a row in signoff/pending (runs/rel4.rst).
+- **Global route.** The installed router's incremental mode loses track of
+  its edge usage after `repair_timing` (GRT-0228, usage 65535), so the flow
+  routes again from scratch after each setup repair. The second setup
+  round was added on a probe figure that turned out wrong (runs/rel4.rst).
 - **Scan-input nets.** Each chain's head lies where the restitch after the
   tree puts it, so each scan input drives a long net; in rel-2 global route
   read `scan_in[3]`'s hold 18 ps better than signoff. A flow-only margin of
   20 ps covers it; a
   restitch that starts each chain near its `scan_in` port has not been
   tried.
-- **Hold in a parent's flat run.** The block keeps +8.0 ps at FF, but a
+- **Hold in a parent's flat run.** The block keeps +7.6 ps at FF, but a
   parent's flat run must still check the block's hold paths at FF
   (doc/integration.rst).
 - **Parasitic estimate.** The estimate before routing is not within 10 ps of
