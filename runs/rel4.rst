@@ -16,13 +16,15 @@ shown where its repair left setup (below). The clone then pulled commit
 same command ran again. Every stage stamp up to the tree matched, so it
 rebuilt from global route on, and nothing was rebuilt or resumed after
 that. The tree database is byte for byte that of the development build at
-8 threads. The first invocation ran from 10:41 to 11:31 UTC, the second from 11:32 to
-13:43, when its signoff step stopped at once (below).
+8 threads. The first invocation ran from 10:41 to 11:31 UTC, the second
+from 11:32 to 13:43, when its signoff step stopped at once (below).
 
 ``THREADS`` is 14 for this run, against 8 for release 1.1, so that detailed
-routing fits the time left. ``RECORD=1`` writes the run's figures to
-``runs/signoff.csv``, because the gating moves the power figure by far more
-than the record check's 2%.
+routing fits the time left. ``RECORD=1`` was given so that the run would
+write its figures to ``runs/signoff.csv``, because the gating moves the
+power figure by far more than the record check's 2%; signoff refuses it
+together with ``--release`` (below). The parts built beside the signoff
+step ran on until 14:19.
 
 What changed since release 1.1
 ------------------------------
