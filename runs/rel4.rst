@@ -67,11 +67,18 @@ gate on a leaf net by arrival (dev-12)      +55 to +82 ps    +33 to +56 ps
 
 In the BUFx12's place, seven gates hung on one upper tree net with wires
 of up to 100 um, and the eighth on another, and their 3.5 to 5.7 fF clock pins (against the buffer's 0.9 to
-1.2 fF) gave the far gate a clock slew of 255 ps at SS. Release 1.1's
-macro-input setup was +15.8 ps at SS (``ce_in`` of bank 7), and its
-restore read had +567 ps, so the macros must not clock earlier than
-before, and a later clock costs hold buffers at FF on every macro input.
-The leaf-net hang was kept.
+1.2 fF) gave the far gate a clock slew of 255 ps at SS. A probe on
+release 1.1's final database read the macro inputs' setup at SS as +15.8 ps
+(``ce_in`` of bank 7) and the restore read's as +567 ps. That probe read
+the constraints before the parasitics, the error described below, so the
++15.8 ps figure, which starts at a port, may be off by some ps; the restore
+read starts at the macros and is not affected. The macros were therefore
+kept no earlier than before, since a later clock costs hold buffers at FF
+on every macro input. The leaf-net hang was kept.
+
+A first release start, from a fresh clone of dc1fcd8, was stopped in
+global route once dev-12 had shown the stop below; its clone and build were
+deleted and no figure of it is used here.
 
 Global route on dev-12 then stopped twice in the router: the hold repair
 stopped on ``GRT-0228`` (``Horizontal edge usage exceeds the maximum
@@ -180,9 +187,10 @@ all                                 2,759  2,728
 The total is under release 1.1's 2,759, but the 1,147 on macro-pin paths
 exceed the target of 1,061. A lower ``macro_clock_offset`` in
 ``flow/cts.tcl``, or an estimate that counts the wire to the gate, would
-bring the macros earlier; neither was tried. The macro inputs' setup is not
-the limit at SS (the worst path is ``write_valid[4]_reg`` to
-``alloc_preference[16]_reg``), so there is room for it.
+bring the macros earlier; neither was tried. The worst setup path at SS
+does not end at a macro (``write_valid[4]_reg`` to
+``alloc_preference[16]_reg``); the macro inputs' own slack in rel-4 was not
+read, so how much earlier the macros can clock is not known.
 
 Signoff
 -------

@@ -130,9 +130,10 @@ Open:
   30 to 78 ps: the flow hangs each macro's gate for 60 ps after the mean
   at SS and leaves out the wire to the gate, 10 to 20 ps. Neither is a
   signoff check, so neither has a row in signoff/pending (runs/rel4.rst).
-- **Global route.** The installed router's incremental mode loses track of
-  its edge usage after `repair_timing` (GRT-0228, usage 65535), so the flow
-  routes again from scratch after each setup repair. The second setup
+- **Global route.** In the installed router's incremental mode, a hold
+  repair after `repair_timing` in the same session stopped on GRT-0228
+  (edge usage 65535), and ending that session stopped on GRT-0116, so the
+  flow routes again from scratch after each setup repair. The second setup
   round was added on a probe figure that turned out wrong (runs/rel4.rst).
 - **Scan-input nets.** Each chain's head lies where the restitch after the
   tree puts it, so each scan input drives a long net; in rel-2 global route
