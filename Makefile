@@ -154,14 +154,17 @@ include flow/parent_trial.mk
 # hand-off views and the project's own scripts built beside it. A failing part doesn't stop the others, so one run shows
 # every miss, and the target fails if any part did. RECORD=1 writes the run's figures to
 # runs/signoff.csv, which the record check holds later runs to. RELEASE=1 runs signoff with its release
-# bars, under which nothing may be open.
+# bars, under which nothing may be open. signoff takes --record and --release only in runs of their
+# own, so with both set the record run goes first, into signoff/record, and the release run then holds
+# the build to the figures that it wrote.
 .PHONY: signoff own-checks
 signoff: $(FINAL)/rename_stage.gds
 	@status=0; \
 	$(MAKE) -k --no-print-directory final congestion scan-shift own-checks handoff handoff-figures > $(BUILD)/signoff_parts.log 2>&1 & parts=$$!; \
-	$(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/full $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
+	$(if $(and $(RECORD),$(RELEASE)),$(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/record --record || status=1;) \
+	$(SIGNOFF) -D build=$(BUILD) --out $(BUILD)/signoff/full $(if $(RELEASE),--release,$(if $(RECORD),--record)) || status=1; \
 	wait $$parts || { status=1; tail -40 $(BUILD)/signoff_parts.log; }; \
-	grep -h "^PASS\|^FAIL\|^CUT\|^CHECK\|^XCHECK\|^SLVT\|^CONGESTION\|^TIMING\|^CLOCK\|^HOLD\|^VIEW\|^PARENT\|^ARCS\|^EARLY" $(BUILD)/signoff_parts.log; \
+	grep -h "^PASS\|^FAIL\|^CUT\|^CHECK\|^XCHECK\|^SLVT\|^CONGESTION\|^TIMING\|^CLOCK\|^MACRO\|^HOLD\|^VIEW\|^PARENT\|^ARCS\|^EARLY" $(BUILD)/signoff_parts.log; \
 	exit $$status
 
 own-checks: $(FINAL)/done.txt

@@ -13,7 +13,7 @@ $(CTS_REPORTS)/done.txt: $(CTS_REPORTS)/inputs.sha
 	$(call openroad,flow/report_corner.tcl,$(CTS_REPORTS)/cts_FF.log,INPUT=$(BUILD)/cts/1_cts.odb CORNER=FF STAGE=cts SDC=constraints/func.sdc REPORTS=$(CTS_REPORTS))
 	$(call openroad,flow/report_corner.tcl,$(CTS_REPORTS)/cts_TT.log,INPUT=$(BUILD)/cts/1_cts.odb CORNER=TT STAGE=cts SDC=constraints/func.sdc REPORTS=$(CTS_REPORTS))
 	$(call openroad,scripts/hold_causes.tcl,$(CTS_REPORTS)/hold_causes.log,INPUT=$(BUILD)/cts/1_cts.odb)
-	@grep -h "^TIMING\|^CLOCK\|^HOLD" $(CTS_REPORTS)/cts_*.log $(CTS_REPORTS)/hold_causes.log | tee $@
+	@grep -h "^TIMING\|^CLOCK\|^MACRO\|^HOLD" $(CTS_REPORTS)/cts_*.log $(CTS_REPORTS)/hold_causes.log | tee $@
 
 # GLOBAL ROUTE
 ROUTE_REPORTS = $(BUILD)/route/reports
@@ -79,7 +79,7 @@ $(FINAL)/done.txt: $(FINAL)/rename_stage.odb $(FINAL)/rename_stage.gds
 	$(call openroad,scripts/hold_causes.tcl,$(FINAL)/reports/hold_causes.log,INPUT=$(FINAL)/rename_stage.odb)
 	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL)/rename_stage.gds $(FINAL)/layout.png \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $$(tclsh scripts/kit_lefs.tcl $(KIT))
-	@grep -h "^TIMING\|^CLOCK\|^HOLD" $(FINAL)/reports/final_*.log $(FINAL)/reports/hold_causes.log | tee $@
+	@grep -h "^TIMING\|^CLOCK\|^MACRO\|^HOLD" $(FINAL)/reports/final_*.log $(FINAL)/reports/hold_causes.log | tee $@
 
 # SCAN SHIFT
 # Every chain is flushed on the placed and the final netlists, and the same bench must fail on a
@@ -88,7 +88,7 @@ SCAN = $(BUILD)/scan_shift
 scan-shift: $(SCAN)/done.txt
 $(SCAN)/placed.v: $(BUILD)/place/4_placed.odb flow/netlist.tcl
 	$(call openroad,flow/netlist.tcl,$(SCAN)/placed_netlist.log,INPUT=$< OUTPUT=$@)
-$(SCAN)/done.txt: $(SCAN)/placed.v $(FINAL)/rename_stage.odb scripts/scan_shift.py tests/cases/ICGx2_ASAP7_75t_L.v tests/cases/ICGx8DC_ASAP7_75t_L.v tb/fakeram7_128x64.sv
+$(SCAN)/done.txt: $(SCAN)/placed.v $(FINAL)/rename_stage.odb scripts/scan_shift.py tests/cases/ICGx2_ASAP7_75t_L.v tests/cases/ICGx8DC_ASAP7_75t_L.v tests/cases/ICGx8DC_ASAP7_75t_SL.v tb/fakeram7_128x64.sv
 	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(SCAN)/placed.v --chains $(BUILD)/place/2_stitched.log \
 		--kit $(KIT) --work $(SCAN)/placed --jobs $(THREADS) > $(SCAN)/placed.log 2>&1 || { tail -20 $(SCAN)/placed.log; exit 1; }
 	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(FINAL)/rename_stage.v --chains $(BUILD)/cts/1_cts.log \

@@ -6,11 +6,12 @@ source $kit_set_rc
 file mkdir $env(REPORTS)
 set mode $env(MODE)
 
-# The make recipe fails on any STA message printed between these two markers.
+# The parasitics go first, as in every other session; with ideal clocks the SDC takes no reference
+# register. The make recipe fails on any STA message printed between these two markers.
+estimate_parasitics -placement
 puts "SDC READ BEGIN"
 read_sdc $env(SDC)
 puts "SDC READ END"
-estimate_parasitics -placement
 
 # CONSTRAINED ENDPOINTS
 set setup_file $env(REPORTS)/check_setup_$mode.txt

@@ -78,11 +78,12 @@ global_connect
 detailed_placement
 
 # PORT BUDGETS
-# The budgets count from the mean register arrival, so the constraints are read again on the built tree.
+# The budgets count from the register nearest the mean arrival, which the SDC picks when it is read, so
+# the constraints are read again on the built tree and its estimated parasitics.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 free_scan_enable
-estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
@@ -90,17 +91,24 @@ report_worst_slack -min
 # Each SRAM's clock gate is placed at its clock pin and hung as a sink on one of the free-running leaf
 # nets near the pin, the one whose arrival brings the macro nearest macro_clock_offset after the
 # register mean at SS. Address, write data and enables reach the macros late from the branch ports,
-# so a macro clocked earlier than that loses their setup, and one clocked later costs hold buffers at
-# FF on every macro input. A gate hung above the leaves behind a buffer of its own, where the BUFx12
-# that drove the pin before the macros were gated stood, clocks the macro about 100 ps after the mean.
-set macro_clock_offset 60.0   ;# ps after the register mean at SS
-set macro_gate_delay 38.0     ;# ps, ICGx8DC into the macro pin at SS
+# so a macro clocked earlier loses their setup, and one clocked later costs hold buffers at FF on
+# every macro input; the restore read, which starts at the macro, had over 500 ps to spare at SS in
+# run rel-4. A gate hung above the leaves behind a buffer of its own, where the BUFx12 that drove the
+# pin before the macros were gated stood, clocks the macro about 100 ps after the mean.
+# The first choice is made on an estimate that leaves out the wire from the leaf buffer to the gate
+# (10 to 20 ps in run rel-4), so the macro's arrival is then measured on the estimated parasitics and
+# the choice made again, up to three times. In run rel-4 the macros came 0 to 18 ps later again in the
+# final database, so the offset sits at the low end of release 1.1's macros after its tree (54 to
+# 74 ps at SS), which puts them inside release 1.1's final 30 to 78 ps.
+set macro_clock_offset 55.0   ;# ps after the register mean at SS, measured on the estimated parasitics
+set macro_gate_delay 38.0     ;# ps, ICGx8DC into the macro pin at SS, for the first estimate
 set macro_leaf_reach 30.0     ;# um from the pin to a leaf buffer
 source [file join [file dirname [info script]] clock_branches.tcl]
 set clock_net [[$block findBTerm clk] getNet]
 set leaves [free_leaf_nets $clock_net]
 puts "CTS [llength $leaves] leaf nets on the free-running tree"
 set mean [register_mean [flop_insts]]
+set macro_choices {}
 foreach pair $macro_gates {
     lassign $pair inst gate
     set pin_box [[$inst findITerm clk] getBBox]
@@ -118,20 +126,87 @@ foreach pair $macro_gates {
     }
     if {$nearest eq ""} { error "no leaf net found for [$inst getName]" }
     if {![llength $candidates]} { set candidates [list $nearest] }
-    set best ""
+    set estimates {}
     foreach candidate $candidates {
         lassign $candidate net driver distance
-        set estimate [expr {[pin_arrival $driver Y] + $macro_gate_delay - $mean}]
-        set miss [expr {abs($estimate - $macro_clock_offset)}]
-        if {$best eq "" || $miss < [lindex $best 3]} { set best [list $net $driver $distance $miss $estimate] }
+        lappend estimates [list $net $driver $distance [expr {[pin_arrival $driver Y] + $macro_gate_delay - $mean}]]
     }
-    lassign $best net driver distance miss estimate
-    [$gate findITerm CLK] connect $net
+    dict set macro_choices [$inst getName] [list $inst $gate $pin_x $pin_y $estimates]
+}
+
+# Each gate goes 1 um beside its macro's clock pin, on the side of the leaf buffer.
+proc hang_macro_gate {inst gate pin_x pin_y net driver} {
+    set clk [$gate findITerm CLK]
+    if {[$clk getNet] ne "NULL"} { $clk disconnect }
+    $clk connect $net
     set gate_width [[$gate getMaster] getWidth]
     $gate setLocation [expr {$pin_x > [lindex [$driver getLocation] 0] ? $pin_x - 1000 - $gate_width : $pin_x + 1000}] $pin_y
     $gate setPlacementStatus PLACED
-    puts [format "CTS %s of %s hung on %s, %.1f um from its leaf buffer, %d leaves in reach, estimate %.1f ps after the mean" \
-        [$gate getName] [$inst getName] [$net getName] $distance [llength $candidates] $estimate]
+}
+
+# A candidate's figure is its measured offset once it has been hung, and until then its estimate
+# corrected by the macro's last measured error.
+set measured {}
+set corrections {}
+set chosen {}
+for {set round 1} {$round <= 3} {incr round} {
+    set changed 0
+    dict for {name choice} $macro_choices {
+        lassign $choice inst gate pin_x pin_y estimates
+        set correction [expr {[dict exists $corrections $name] ? [dict get $corrections $name] : 0.0}]
+        set best ""
+        foreach candidate $estimates {
+            lassign $candidate net driver distance estimate
+            set key "$name [$net getName]"
+            set figure [expr {[dict exists $measured $key] ? [dict get $measured $key] : $estimate + $correction}]
+            set miss [expr {abs($figure - $macro_clock_offset)}]
+            if {$best eq "" || $miss < [lindex $best 4]} { set best [list $net $driver $distance $estimate $miss $figure] }
+        }
+        lassign $best net driver distance estimate miss figure
+        if {![dict exists $chosen $name] || [lindex [dict get $chosen $name] 0] ne $net} {
+            hang_macro_gate $inst $gate $pin_x $pin_y $net $driver
+            dict set chosen $name $best
+            incr changed
+            puts [format "CTS round %d: %s of %s hung on %s, %.1f um from its leaf buffer, %d leaves in reach, figure %.1f ps after the mean" \
+                $round [$gate getName] $name [$net getName] $distance [llength $estimates] $figure]
+        }
+    }
+    if {!$changed} break
+    detailed_placement
+    estimate_parasitics -placement
+    set mean [register_mean [flop_insts]]
+    dict for {name choice} $macro_choices {
+        lassign $choice inst gate
+        lassign [dict get $chosen $name] net driver distance estimate
+        set actual [expr {[pin_arrival $inst clk] - $mean}]
+        dict set measured "$name [$net getName]" $actual
+        dict set corrections $name [expr {$actual - $estimate}]
+        puts [format "CTS round %d: %s measured %.1f ps after the mean %.1f ps (estimate %.1f ps)" $round $name $actual $mean $estimate]
+    }
+}
+
+# A macro that no leaf in reach brings within 8 ps of the offset gets its gate's SLVT twin, which a
+# probe on run rel-4's tree database read as 7 ps faster into the macro pin at SS. The twin has the
+# same footprint and pins.
+set fast_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+if {$fast_gate eq "NULL"} { error "ICGx8DC_ASAP7_75t_SL is not in the libraries" }
+set fast_gates 0
+dict for {name choice} $macro_choices {
+    lassign $choice inst gate
+    set actual [expr {[pin_arrival $inst clk] - $mean}]
+    if {$actual > $macro_clock_offset + 8.0} {
+        $gate swapMaster $fast_gate
+        incr fast_gates
+    }
+}
+if {$fast_gates} {
+    estimate_parasitics -placement
+    set mean [register_mean [flop_insts]]
+}
+puts "CTS $fast_gates macro clock gates swapped to SLVT"
+dict for {name choice} $macro_choices {
+    lassign $choice inst gate
+    puts [format "CTS %s clocked %.1f ps after the mean %.1f ps through %s" $name [expr {[pin_arrival $inst clk] - $mean}] $mean [[$gate getMaster] getName]]
 }
 
 # INPUT PORT REGISTERS
@@ -159,6 +234,11 @@ report_scan_order
 restitch_scan $scan_chain_count 5.0
 estimate_parasitics -placement
 report_scan_order
+
+# The gates and the input port registers moved the register mean, so the constraints are read again
+# before the repair.
+read_sdc $env(SDC)
+free_scan_enable
 report_worst_slack -max
 report_worst_slack -min
 

@@ -5,8 +5,6 @@ set output $env(OUTPUT)
 file mkdir $output
 read_timing_libs SS
 source $kit_set_rc
-set ::clock_tree_built 1
-read_sdc $env(SDC)
 
 # CELLS AND UTILIZATION OVER THE L
 # Standard cells, taps and macros over the core less the notch, as at placement. Fill is left out.
@@ -35,18 +33,6 @@ puts [format "FINAL utilization %.1f%% over the L (%.1f um2 of cells, taps and m
 write_db $output/rename_stage.odb
 write_def $output/rename_stage.def
 write_verilog $output/rename_stage.v
-write_sdc -no_timestamp $output/rename_stage.sdc
-
-# The timing views are written without the port drivers, which would otherwise be counted into every
-# arc of the view. The top adds its own drivers.
-set handle [open $output/rename_stage.sdc]
-set lines [split [read $handle] \n]
-close $handle
-set handle [open $output/rename_stage_model.sdc w]
-foreach line $lines {
-    if {![string match set_driving_cell* $line]} { puts $handle $line }
-}
-close $handle
 
 # ABSTRACT
 # The abstract covers each used layer with one obstruction over the whole die, notch included. The
@@ -84,3 +70,22 @@ puts "FINAL abstract: $cut obstructions cut back to the L"
 # ASAP7 has one set of extraction rules, used for every corner.
 extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $output/rename_stage.spef
+
+# CONSTRAINTS
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it
+# is read, so it is read on the extracted parasitics. write_sdc names that register as the reference pin.
+read_spef $output/rename_stage.spef
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+write_sdc -no_timestamp $output/rename_stage.sdc
+
+# The timing views are written without the port drivers, which would otherwise be counted into every
+# arc of the view. The top adds its own drivers.
+set handle [open $output/rename_stage.sdc]
+set lines [split [read $handle] \n]
+close $handle
+set handle [open $output/rename_stage_model.sdc w]
+foreach line $lines {
+    if {![string match set_driving_cell* $line]} { puts $handle $line }
+}
+close $handle

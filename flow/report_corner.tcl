@@ -8,8 +8,6 @@ read_timing_libs $corner
 source $kit_set_rc
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 set_wire_rc -clock -layer M5
-set ::clock_tree_built 1
-read_sdc $env(SDC)
 if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
     read_spef $env(SPEF)
     set parasitics "extracted"
@@ -17,6 +15,11 @@ if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "placement"
 }
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it
+# is read, so it is read on the stage's own parasitics. Read before them, it picked a register 43 ps
+# after the mean in release 1.1's final database and printed -30.0 ps of setup at SS there.
+set ::clock_tree_built 1
+read_sdc $env(SDC)
 file mkdir $env(REPORTS)
 set report [open $env(REPORTS)/${stage}_$corner.txt w]
 proc out {line} {
@@ -77,6 +80,28 @@ dict for {name arrival} $macro_arrival {
 set values [dict values $gate_arrival]
 out "CLOCK $stage $corner clock gates [llength $values], latency min [figure [tcl::mathfunc::min {*}$values]] max [figure [tcl::mathfunc::max {*}$values]] ps"
 out "CLOCK $stage $corner worst clock pin slew [figure $worst_slew] ps at $worst_slew_pin"
+
+# MACRO PATHS
+# Worst slack into the macros' input pins (address, write data and enables) and from their clock pins
+# (the restore read and the read of a checkpoint), the two sides that a macro's clock arrival trades.
+set macro_inputs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $floorplan_macro_master" *] -filter "direction == input"] {
+    if {[get_property $pin name] ne "clk"} { lappend macro_inputs $pin }
+}
+set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name == $floorplan_macro_master" *] -filter "name == clk"]
+proc worst_path {min_max args} {
+    set paths [find_timing_paths -path_delay $min_max -group_path_count 1 {*}$args]
+    if {![llength $paths]} { error "no $min_max path $args" }
+    set path [lindex $paths 0]
+    list [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
+foreach {label min_max args} [list \
+        "setup into macro inputs" max [list -to $macro_inputs] \
+        "hold into macro inputs" min [list -to $macro_inputs] \
+        "setup from macro clocks" max [list -from $macro_clocks]] {
+    lassign [worst_path $min_max {*}$args] slack from to
+    out "MACRO $stage $corner $label [figure $slack] ps, $from to $to"
+}
 
 # PORT REGISTERS
 set port_registers [port_registers]

@@ -8,8 +8,10 @@ file mkdir $env(REPORTS)
 
 set mode $env(MODE)
 set sdc $env(SDC)
-read_sdc $sdc
+# Placement is timed on ideal clocks, so the SDC takes no reference register; the parasitics still go
+# first, as in every other session.
 estimate_parasitics -placement
+read_sdc $sdc
 set report [open $env(REPORTS)/timing_$mode.txt w]
 puts $report "MODE $mode, corner SS, placement parasitics"
 puts $report [format "WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]

@@ -180,7 +180,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--top", default="rename_stage")
     parser.add_argument("--icg", nargs="+",
-                        default=["tests/cases/ICGx2_ASAP7_75t_L.v", "tests/cases/ICGx8DC_ASAP7_75t_L.v"])
+                        default=["tests/cases/ICGx2_ASAP7_75t_L.v", "tests/cases/ICGx8DC_ASAP7_75t_L.v",
+                                 "tests/cases/ICGx8DC_ASAP7_75t_SL.v"])
     parser.add_argument("--sram", default="tb/fakeram7_128x64.sv")
     parser.add_argument("--cut", action="store_true", help="tie one scan input low first; the run must then fail")
     parser.add_argument("--seed", type=int, default=1)

@@ -35,7 +35,7 @@ yosys -q -p "$commands write_verilog -noattr $folder/cells.v"
 grep -v -E '^ *(TAPCELL|FILLER)[A-Za-z0-9_]* [^ ]+ \(\);$' "$netlist" > "$folder/netlist.v" || true
 
 # FOUR-STATE RUN
-iverilog -g2012 -o "$folder/xcheck.vvp" "$folder/cells.v" tests/cases/ICGx2_ASAP7_75t_L.v tests/cases/ICGx8DC_ASAP7_75t_L.v "$folder/netlist.v" \
+iverilog -g2012 -o "$folder/xcheck.vvp" "$folder/cells.v" tests/cases/ICGx2_ASAP7_75t_L.v tests/cases/ICGx8DC_ASAP7_75t_L.v tests/cases/ICGx8DC_ASAP7_75t_SL.v "$folder/netlist.v" \
   tb/fakeram7_128x64.sv tb/xcheck_tb.sv
 vvp -n "$folder/xcheck.vvp" | tee "$folder/xcheck.log" | tail -3
 grep -q "^XCHECK PASS" "$folder/xcheck.log" || { echo "XCHECK FAIL: see $folder/xcheck.log"; exit 1; }
