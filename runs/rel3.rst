@@ -60,7 +60,7 @@ stage               figures
 ==================  ==========================================================
 placement           WNS -6.5 ps, TNS -205.5 ps at SS, 52.1% over the L,
                     IR drop estimate 14.5 mV (2.07%, vectorless)
-clock tree          setup +10.5 ps (SS), hold +5.2 ps (SS), +3.1 ps (FF),
+clock tree          setup +10.5 ps (SS), hold +8.9 ps (SS), +4.9 ps (FF),
                     clock-pin slew 24.7 ps (TT), port-register offset
                     52.5 ps (SS); 1,697 hold buffers
 global route        -70.0 ps before repair, -4.1 ps after (TNS -7.8 ps),
@@ -80,7 +80,13 @@ md5 sums of ``place/4_placed.odb`` and ``cts/1_cts.odb``), since no input
 of those stages changed. Their figures come from ``make place cts
 THREADS=8`` on rel-3's build, run beside detailed routing with
 ``OPENROAD`` set to 3 threads; ``THREADS`` stayed 8, so every stage stamp
-matched and only the reports were built.
+matched and only the reports were built. The tree's timing figures were
+read again with ``flow/report_corner.tcl`` of commit abf7053, which reads
+the constraints after the parasitics (runs/rel5.rst), on rel-3's tree
+database: setup is unchanged, and hold moves from +5.2 to +8.9 ps at SS and
+from +3.1 to +4.9 ps at FF. The placement figures come from
+``flow/report_timing.tcl``, which times ideal clocks, and read the same
+with that commit.
 
 Hold buffers are counted in the databases by ``scripts/hold_causes.tcl``,
 which counts the cells named ``hold*``. Global route's own line

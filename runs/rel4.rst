@@ -110,7 +110,7 @@ Stages
 ==================  ==========================================================
 stage               figures
 ==================  ==========================================================
-clock tree          setup -10.9 ps (SS), hold +12.1 ps (SS), +4.8 ps (FF),
+clock tree          setup -7.2 ps (SS), hold +5.7 ps (SS), +4.8 ps (FF),
                     clock-pin slew 35.8 ps (TT, at a macro gate's clock pin),
                     port-register offset 36.2 ps (SS); 1,675 hold buffers,
                     899 of them on macro-pin paths
@@ -128,9 +128,14 @@ routing ECO         routed setup -9.6 ps (SS, scan_en free, TNS -164.1 ps),
 final               62,824 cells, 54.9% over the L (10,726.7 um2)
 ==================  ==========================================================
 
-The tree figures come from the tree reports of dev-12, whose tree database
-is byte for byte rel-4's (``cmp`` of ``cts/1_cts.odb``); ``make signoff``
-builds no tree reports. Macro clock arrival after the tree:
+The tree figures come from ``flow/report_corner.tcl`` of commit abf7053 run
+on rel-4's tree database (``cts/1_cts.odb``), which is byte for byte
+dev-12's; ``make signoff`` builds no tree reports. That commit reads the
+constraints after the parasitics (runs/rel5.rst). The reports that this
+record first gave, from the script before it, read setup -10.9 ps and hold
++12.1 ps at SS, so setup moves by +3.7 ps and hold at SS by -6.4 ps; hold at
+FF, the clock figures and the macro arrivals below are unchanged. Macro
+clock arrival after the tree:
 
 =====  ===================  ===================
 bank   SS, after the mean   FF, after the mean
@@ -150,8 +155,15 @@ which leaves out the wire from the leaf buffer to the gate, 20 to 38 um.
 Release 1.1's macros stood 54 to 74 ps after the mean at SS and 28 to
 48 ps at FF after its tree.
 
-At the final stage the macro clocks stand later still, since the
-extracted wires to the gates are slower than the estimate:
+At the final stage the macro clocks stand later still. A probe on the tree
+and final databases (the leaf buffer's output, the gate's clock pin and
+the macro pin, each against the register mean at SS) shows that the cause
+is the leaf buffers, not the wires to the gates: the leaves that clock
+banks 0 to 6 arrive 36 to 46 ps after the mean in the final database,
+against 19 to 33 ps after the tree, while the wire from leaf to gate reads
+4.6 to 9.8 ps there and 6.0 to 10.1 ps after the tree, and the gate 34.5
+to 37.0 ps in both. This record first gave the wires as the cause, which
+the probe does not bear out.
 
 =====  ========================  ========================
 bank   SS, after the mean        FF, after the mean
