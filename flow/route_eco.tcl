@@ -160,6 +160,58 @@ set clock_swaps [clock_swaps 50.0]
 puts "ECO $clock_swaps clock buffers swapped to SLVT for port registers"
 report_eco "after clock swaps"
 
+# MACRO CLOCKS
+# The leaves that clock the macros arrive 10 to 17 ps later against the register mean on extracted
+# parasitics than on the tree's estimate (run rel-4), which put the macros up to 95 ps after the mean
+# at SS, against release 1.1's 30 to 78 ps in its final database. A macro clocked more than
+# macro_offset_limit after the mean gets the lowest LVT buffer above its gate swapped to SLVT, and
+# its gate too if that is still LVT, until it is inside the limit.
+set macro_offset_limit 75.0   ;# ps after the register mean at SS
+proc macro_clock_swaps {offset_limit} {
+    global floorplan_macro_master
+    set swaps 0
+    for {set round 1} {$round <= 6} {incr round} {
+        set mean [register_mean]
+        set chosen {}
+        set late 0
+        foreach inst [macro_insts $floorplan_macro_master] {
+            set offset [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] - $mean}]
+            puts [format "ECO macro round %d: %s clocked %.1f ps after the mean" $round [$inst getName] $offset]
+            if {$offset <= $offset_limit} continue
+            incr late
+            set iterm [$inst findITerm clk]
+            while {1} {
+                set driver [clock_driver $iterm]
+                if {$driver eq "NULL"} break
+                set master_name [[$driver getMaster] getName]
+                if {[string match ICG* $master_name]} {
+                    if {[regexp {^(ICG\w+)_ASAP7_75t_L$} $master_name -> base]} {
+                        dict set chosen [$driver getName] [list $driver [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]]
+                        break
+                    }
+                    set iterm [$driver findITerm CLK]
+                    continue
+                }
+                if {![string match BUF* $master_name]} break
+                set master [twin_master $master_name L SL]
+                if {$master ne ""} {
+                    dict set chosen [$driver getName] [list $driver $master]
+                    break
+                }
+                set iterm [$driver findITerm A]
+            }
+        }
+        puts [format "ECO macro round %d: mean %.1f ps, %d macros over %.1f ps" $round $mean $late $offset_limit]
+        swap_all $chosen clock
+        incr swaps [dict size $chosen]
+        if {![dict size $chosen]} break
+    }
+    return $swaps
+}
+set macro_swaps [macro_clock_swaps $macro_offset_limit]
+puts "ECO $macro_swaps clock cells swapped to SLVT for the macro clocks"
+report_eco "after macro clock swaps"
+
 # Setup: on each failing path, the slowest LVT cell with an SLVT twin becomes SLVT.
 proc setup_swaps {setup_margin} {
     set swaps 0
