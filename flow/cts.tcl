@@ -190,15 +190,15 @@ for {set round 1} {$round <= 3} {incr round} {
 # same footprint and pins.
 set fast_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 if {$fast_gate eq "NULL"} { error "ICGx8DC_ASAP7_75t_SL is not in the libraries" }
-set fast_gates 0
+# All late gates are found before any is swapped, since a swap drops the parasitics of the nets on
+# the gate's pins, and a later query on the same leaf net then reads its other macros early.
+set late_gates {}
 dict for {name choice} $macro_choices {
     lassign $choice inst gate
-    set actual [expr {[pin_arrival $inst clk] - $mean}]
-    if {$actual > $macro_clock_offset + 8.0} {
-        $gate swapMaster $fast_gate
-        incr fast_gates
-    }
+    if {[pin_arrival $inst clk] - $mean > $macro_clock_offset + 8.0} { lappend late_gates $gate }
 }
+foreach gate $late_gates { $gate swapMaster $fast_gate }
+set fast_gates [llength $late_gates]
 if {$fast_gates} {
     estimate_parasitics -placement
     set mean [register_mean [flop_insts]]
