@@ -153,8 +153,10 @@ it starts.
      - serious
      - The macro gate is an ``ICGx8DC`` in a wrapper of its own. The flow
        hangs it by query as a sink of a free-running leaf net near the pin,
-       chosen by measured arrival, and prints each macro's clock arrival
-       against the register mean at every corner.
+       chosen by measured arrival, gives a late macro's gate its SLVT twin
+       after the tree and the clock cells above it after routing, and prints
+       each macro's clock arrival against the register mean at every
+       corner.
      - The arrival table after the tree and at the final stage; hold buffers
        on macro-pin paths at most 1,061; setup of the restore read and the
        macro inputs in the release run.

@@ -268,7 +268,9 @@ dispatch output flops. The map banks and the stamps are enabled from their
 registered pending updates, and the checkpoint register by a checkpoint step
 in the allocate stage. Each checkpoint macro has a gate of its own in
 ``checkpoint_sram``, an ``ICGx8DC`` behind the ``macro_clock_gate`` wrapper,
-enabled by ``br_redirect_valid`` or a checkpoint write in the cycle. That
+enabled by ``br_redirect_valid`` or a checkpoint write in the cycle (the
+flow may swap it, or the clock buffer above it, to the SLVT twin to bring
+the macro's clock nearer the register mean). That
 enable is wider than the chip enable, which also needs the redirect's ID to
 be live, so the 64-way live select stays off the gates' enable. A macro
 whose chip enable is low neither reads nor writes and holds ``rd_out``, so

@@ -172,8 +172,8 @@ outside the checkout.
 |---|---|
 | `make ci` | the test command: signoff's function checks, the flow through scan stitching with its checks, signoff's early run, the four-state run |
 | `make place` | the flow through detailed placement and its reports |
-| `make signoff` | everything to GDS, then the whole signoff run, with the timing views, reports, congestion map, scan shift, hand-off views and the project's own scripts built beside it (`RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` applies signoff's release bars) |
-| `make route eco final` | detailed routing, the routing ECO (threshold swaps for setup, slew, hold and the port registers' clocks; leftover markers; fill) and the final views |
+| `make signoff` | everything to GDS, then the whole signoff run, with the timing views, reports, congestion map, scan shift, hand-off views and the project's own scripts built beside it (`RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` applies signoff's release bars; with both, the record run goes first in a run of its own) |
+| `make route eco final` | detailed routing, the routing ECO (threshold swaps for setup, slew, hold, the port registers' clocks and the macros' clocks; leftover markers; fill) and the final views |
 | `make congestion` | the congestion map of the global route |
 | `make power-sources` | signoff's IR feed points, from the placed design's microbump model |
 | `make test-checks` | the project's own checks on bad inputs |
