@@ -60,12 +60,25 @@ puts [format "GLOBAL before repair setup WNS %.1f ps TNS %.1f ps hold WNS %.1f p
 # the session stopped on GRT-0116. So setup is repaired in sessions whose routes are then dropped and
 # built again from scratch, and hold in a last incremental session on those routes. Routed again, the
 # first repair's -0.2 ps read -28.7 ps, so a second round repairs on the clean routes.
+# In rel-5's second start the router stopped on GRT-0228 (usage 65528) at the first moves of
+# repair_timing, in the session in which repair_design had just buffered ten nets; its cause in the
+# router was not traced. So slew is repaired in a session of its own, and repair_timing removes no
+# buffers, since a removal destroys a net and with it a route that the session may have taken up
+# already. Should the router stop all the same, the round keeps the moves made so far, says so, and
+# routes again from scratch as every round does.
 set hold_margin 11                        ;# ps
 set setup_rounds 2
 for {set round 1} {$round <= $setup_rounds && [sta::worst_slack_cmd max] < 0} {incr round} {
     global_route -start_incremental
     repair_design
-    repair_timing -setup -repair_tns 100
+    detailed_placement
+    global_connect
+    if {[catch {global_route -end_incremental} message]} { puts "GLOBAL slew round $round ended on: $message" }
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    if {[catch {repair_timing -setup -repair_tns 100 -skip_buffer_removal} message]} {
+        puts "GLOBAL setup round $round repair stopped on: $message"
+    }
     detailed_placement
     global_connect
     if {[catch {global_route -end_incremental} message]} { puts "GLOBAL setup round $round ended on: $message" }
