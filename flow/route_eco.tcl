@@ -212,13 +212,31 @@ set macro_swaps [macro_clock_swaps $macro_offset_limit]
 puts "ECO $macro_swaps clock cells swapped to SLVT for the macro clocks"
 report_eco "after macro clock swaps"
 
-# Setup: on each failing path, the slowest LVT cell with an SLVT twin becomes SLVT.
+# Setup: on each failing path, the slowest LVT cell with an SLVT twin becomes SLVT. A path that ends
+# on the enable of an LVT clock gate also gets the gate's SLVT twin, whose enable setup time is
+# shorter: at global route in rel-5 the dispatch lanes' gates read -13.2 ps on their enables, from
+# br_redirect_ckpt through cells already SLVT, and none of them failed with SLVT gates. The gated
+# registers then clock a few ps earlier, which the hold swaps below see.
+proc gate_endpoints {path_ends} {
+    set gates {}
+    foreach path_end $path_ends {
+        set pin [sta::sta_to_db_pin [get_property $path_end endpoint]]
+        if {$pin eq "NULL" || [[$pin getMTerm] getName] ne "ENA"} continue
+        set inst [$pin getInst]
+        if {[regexp {^(ICG\w+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} {
+            set master [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+            if {$master ne "NULL"} { dict set gates [$inst getName] [list $inst $master] }
+        }
+    }
+    return $gates
+}
+
 proc setup_swaps {setup_margin} {
     set swaps 0
     for {set round 1} {$round <= 30} {incr round} {
         set path_ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin]
         if {![llength $path_ends]} break
-        set chosen {}
+        set chosen [gate_endpoints $path_ends]
         foreach outputs [path_outputs $path_ends] {
             set best ""
             set best_delay -1.0

@@ -137,3 +137,36 @@ stages: 55 to 82 ps and 53 to 95 ps. The restore read kept over 500 ps at
 SS in both releases, so it does not decide the hang; the macro-pin hold
 buffers (1,061 in rel-3, 1,147 in rel-4) and the setup into the macro
 inputs (10 to 14 ps after the tree in both) do.
+
+The run
+-------
+
+Run rel-5 began as a fresh ``git clone`` of commit abf7053 with ``build``
+linked to an empty folder, and
+
+::
+
+    make signoff THREADS=14 RELEASE=1 RECORD=1
+
+``THREADS`` is 14, as in rel-4. With both ``RECORD=1`` and ``RELEASE=1``,
+``make signoff`` now runs signoff's ``--record`` run first, in
+``signoff/record``, and the ``--release`` run after it, since signoff
+refuses both in one run (rel-4).
+
+It was started three times, and moved to a later commit before the second
+and third starts; stages whose stamps matched were not rebuilt:
+
+1. Commit abf7053. Synthesis, the floorplan and placement were built; the
+   placed database is byte for byte rel-4's. The tree's log showed bank 6
+   read as 74.5 ps after the mean and yet kept its LVT gate: the swap loop
+   queried each macro after earlier swaps had dropped the parasitics of a
+   shared leaf net. The run was stopped at the start of global route.
+2. Commit 0530288, which lists the late gates before swapping any. The
+   tree was built again, and global route stopped on ``GRT-0228``
+   (``Horizontal edge usage exceeds the maximum allowed. (91, 240)
+   usage=65528``) at the first moves of ``repair_timing`` in the first
+   setup round, in the incremental session in which ``repair_design`` had
+   just inserted 21 buffers in 10 nets.
+3. Commit 59f052d, whose global route repairs slew in an incremental
+   session of its own and setup without buffer removal, and catches a
+   router stop in the setup repair. It rebuilt from global route on.
