@@ -209,3 +209,13 @@ standard cells, taps and macros.
      - 0
      - 10,727
      - ``rel4.rst``
+   * - rel-5
+     - 40b57cd
+     - release 1.2 again on the flow of 199446e (constraints read on each stage's parasitics, macro gates hung by measured arrival, macro clock swaps in the ECO); signoff FAIL on slew of two nets, every other check passing
+     - +4.9
+     - 0.0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 10,713
+     - ``rel5.rst``

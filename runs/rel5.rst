@@ -170,3 +170,160 @@ and third starts; stages whose stamps matched were not rebuilt:
 3. Commit 59f052d, whose global route repairs slew in an incremental
    session of its own and setup without buffer removal, and catches a
    router stop in the setup repair. It rebuilt from global route on.
+4. Before the routing ECO was reached, the clone pulled commit 199446e,
+   whose only changes to the flow are in ``flow/route_eco.tcl``: a macro
+   clocked more than 75 ps after the mean at SS gets the clock cells above
+   it swapped to SLVT, and a path that fails setup on an LVT clock gate's
+   enable gets the gate's SLVT twin. Nothing was rebuilt for it.
+
+The third start ran from 16:28 to 18:17 UTC up to the final database; the
+signoff step and the parts beside it then ran.
+
+Stages
+------
+
+==================  ==========================================================
+stage               figures
+==================  ==========================================================
+placement           byte for byte rel-4's ``place/4_placed.odb``
+clock tree          setup -7.2 ps (SS), hold +17.8 ps (SS), +4.8 ps (FF),
+                    clock-pin slew 36.4 ps (TT, at bank 0's gate), port
+                    register offset 36.3 ps (SS); 1,637 hold buffers, 861
+                    of them on macro-pin paths (rel-4: 1,675 and 899);
+                    seven macro gates in SLVT
+global route        -103.1 ps before repair (scan_en free); -28.9 ps after
+                    the first setup round routed again, -14.0 ps after the
+                    second, -11.7 ps (TNS -521.7 ps) and hold +8.7 ps after
+                    the hold repair, on the SDC as written; with scan_en
+                    held at 0 (probe session), -13.2 ps on the enable of
+                    the dispatch lane clock gate
+                    ``gen_cluster[0].gen_lane[1]``; no router stop; 0
+                    overflow in the first route
+detailed route      24,109, 5,598, 4,915, 243, 7, 0 markers in 58 min
+routing ECO         routed setup -18.3 ps (SS, scan_en free, TNS
+                    -198.8 ps), hold +7.7 ps (SS), +8.2 ps (FF); 1 macro
+                    clock swap, 9 setup and 8 slew swaps, no hold swap, no
+                    clock-gate swap; after them setup -6.6 ps, hold
+                    +7.7 ps (SS), +8.5 ps (FF); 88 pins still over 90% of
+                    the slew limit at SS, with no faster twin of their
+                    drivers; 0 markers
+final               62,680 cells, 54.8% over the L (10,712.8 um2)
+==================  ==========================================================
+
+The tree figures come from ``make cts`` on rel-5's build after the tree,
+run beside global route with ``OPENROAD`` at 3 threads (``THREADS``
+stayed 14, so only the reports were built). The global-route probe is
+``paths_func.tcl``-style: the SS libraries, the global-route parasitics,
+then ``func.sdc``.
+
+Signoff
+-------
+
+``make signoff`` ran signoff's ``--record`` run in ``signoff/record`` and
+then its ``--release`` run. The record run gave **SIGNOFF FAIL** (27
+passed; failed: electrical):
+
+- ``electrical``: slew over the limit of 320 ps on 36 pins at SS, 34 at
+  TT and 43 at FF, in both modes. The worst, 343.3 ps at SS, is the SE pin
+  of ``u_free_stamp.gen_cluster[1].gen_tag[44].gen_stamp.stamp[2]_reg``.
+  The pins lie on two nets. One is ``net511``, a branch of the scan
+  enable's buffer tree: ``load_slew512`` (``BUFx12f_ASAP7_75t_SL``, output
+  slew 81.1 ps) drives 74 SE pins over about 40 um, 75.9 to 94.6 fF in
+  all, and the far pins read 343 ps. The other feeds the B2 pins of
+  ``_071539_`` and its neighbours (up to 329.8 ps). The routing ECO saw
+  both (up to 359 ps against its 288 ps bar) and had no faster twin of
+  either driver to swap to; the flow carried them to signoff without
+  stopping, which is a weakness of the ECO.
+- Every other check passed. Setup +4.9 ps at SS, +168.6 ps at TT,
+  +240.0 ps at FF; hold +25.8 ps at SS, +17.0 ps at TT, +8.9 ps at FF in
+  both modes; shift setup +7.3 ns; port skew 37.8 ps; clock-pin slew
+  27.4 ps; IR drop 1.52% (10.7 mV); power 40.3 mW, 20.8 mW of it in the
+  macros; DRC 0 (58 of 289 windows, 40,409 stock markers not judged);
+  LVS and routing pass.
+
+The record run wrote rel-5's figures to the clone's ``runs/signoff.csv``;
+they were not taken into the project, whose record stays rel-4's. The
+release run failed on the same check. rel-5 therefore signs nothing off,
+and release 1.2 stays rel-4's build of commit c9d0745.
+
+The final report's setup WNS at SS is +4.9 ps, equal to signoff's.
+
+What rel-5 shows
+----------------
+
+Apart from the slew of the two nets, rel-5 meets every target of
+release 1.2 that rel-4 missed:
+
+=================================  ============  ============  ============
+figure                             rel-3 (1.1)   rel-4 (1.2)   rel-5
+=================================  ============  ============  ============
+hold buffers, all                  2,759         2,728         2,539
+hold buffers on macro-pin paths    1,061         1,147         1,015
+macro clock after the mean, tree,  54 to 74 ps   55 to 82 ps   55 to 75 ps
+SS
+macro clock after the mean, final, 30 to 78 ps   53 to 95 ps   54 to 75 ps
+SS
+macro clock after the mean, final, 19 to 65 ps   32 to 69 ps   33 to 55 ps
+FF
+setup into macro inputs, final SS  +59.1 ps      +37.2 ps      +32.2 ps
+setup from macro clocks, final SS  +566.8 ps     +546.9 ps     +577.2 ps
+hold at FF, signoff                +8.0 ps       +7.6 ps       +8.9 ps
+setup at SS, signoff               +8.5 ps       +4.0 ps       +4.9 ps
+=================================  ============  ============  ============
+
+Hold buffers by the pin they serve, in the final databases
+(``scripts/hold_causes.tcl``):
+
+==================================  =====  =====  =====
+hold buffers by the pin they serve  rel-3  rel-4  rel-5
+==================================  =====  =====  =====
+scan input                          1,138  974    969
+scan input through logic            10     8      7
+macro pin                           111    142    111
+macro pin through logic             950    1,005  904
+decode port register through logic  288    337    290
+register D                          21     40     42
+register D through logic            236    215    213
+other                               5      7      3
+all                                 2,759  2,728  2,539
+==================================  =====  =====  =====
+
+Macro clock arrival in rel-5, after the mean, in ps (SS / FF):
+
+=====  ===========  ===========
+bank   tree         final
+=====  ===========  ===========
+0      72.5 / 53.2  74.9 / 54.8
+1      67.5 / 47.5  69.6 / 48.6
+2      64.7 / 43.8  69.1 / 46.5
+3      56.9 / 37.9  60.0 / 39.2
+4      74.8 / 53.1  66.7 / 49.9
+5      72.2 / 50.5  65.9 / 49.1
+6      67.3 / 46.3  70.9 / 48.2
+7      55.4 / 33.4  54.2 / 33.1
+=====  ===========  ===========
+
+The three changes behind it: the tree hangs the gates by measured arrival
+and gives seven of them their SLVT twin (banks 0 to 6, which no leaf in
+reach brought within 8 ps of 55 ps); the routing ECO swapped one clock
+cell to SLVT, the leaf buffer ``clkbuf_leaf_36_clk_regs`` above banks 4 and
+5 (76.6 and 75.8 ps before it, 66.7 and 65.9 ps after); and the tree's repair
+and every report now count the port budgets from the register nearest the
+mean on the stage's own parasitics. Which of them saved which hold buffers
+was not separated. Bank 4's tree arrival, 74.8 ps at SS, stands 1.0 ps
+after release 1.1's latest.
+
+Open after rel-5
+----------------
+
+- The slew of the two nets. Neither a threshold swap nor the router can
+  mend it on the routed database; a split of each net by a buffer, placed
+  and routed by a scripted ECO, or a slew margin in the global-route
+  repair, was not tried. The routing ECO should stop on slew that it
+  cannot mend, so that such a build fails before signoff.
+- Whether the slew failure follows from the global route's new sessions
+  (slew repaired in a session of its own, setup without buffer removal)
+  was not traced: rel-4's build of the same placement had no slew miss.
+- The global route's setup after the hold repair is 2.7 ps worse than
+  rel-4's (-11.7 against -9.0 ps with scan_en free); signoff's setup is
+  0.9 ps better.
