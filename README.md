@@ -14,6 +14,18 @@ change, and its signoff was run twice on the final build, first with
 its own commit, and release 1.0 (commit bdb877b) is kept in
 [runs/release.rst](runs/release.rst).
 
+**The flow at the head of main is newer than release 1.2 and not signed
+off.** Its sessions read the constraints on each stage's own parasitics
+(the corner reports had read them first and printed, for release 1.1's
+final database, -30.0 ps of setup at SS where signoff reads +8.5 ps), its
+tree hangs the macro clock gates by measured arrival, and its routing ECO
+brings late macro clocks in. Run rel-5 built release 1.2's RTL with that
+flow ([runs/rel5.rst](runs/rel5.rst)): it met the hold-buffer and macro
+clock targets that rel-4 missed, but signoff failed on the slew of two
+routed nets (343 ps against 320), so it signs nothing off. rel-4's tree
+figures below, and rel-3's in its run record, are restated from the
+corrected reports.
+
 Damask-REN (`rename_stage`) is the six-wide rename and cluster-steering stage
 of the server core. It renames up to six micro-ops a cycle from decode onto
 four clusters of physical registers, steers each micro-op to its producer's
@@ -34,8 +46,10 @@ full-1 are in [doc/placed_units.png](doc/placed_units.png).
 
 Figures come from run rel-4 (runs/rel4.rst): signoff's figures from its
 `--record` run on rel-4's final build, the flow's from its stage logs and
-reports. The tree figures come from the tree reports of the development
-build, whose tree database is byte for byte rel-4's. Hold buffers are
+reports. The tree figures come from `flow/report_corner.tcl` of commit
+abf7053, which reads the constraints after the parasitics, run on rel-4's
+tree database; where they moved from the figures first given, the row
+says by how much (runs/rel5.rst). Hold buffers are
 counted in the final database by `scripts/hold_causes.tcl`. Release 1.1's
 table is in [runs/rel3.rst](runs/rel3.rst).
 
@@ -47,11 +61,11 @@ table is in [runs/rel3.rst](runs/rel3.rst).
 | bench, coverage, mutants | signoff bars | pass, two equivalent survivors | rel-4 |
 | cells | about 50,000 (planned 58,669, doc/specification.rst) | 58,643 synthesized (signoff's count), 62,824 in the final database | rel-4 |
 | outline | L, notch at the northeast for the branch unit | DIEAREA, core and rows are the L; nothing of the block over the notch (scripts/check_floorplan.tcl on the final database and DEF) | rel-4 |
-| core clock at SS with OCV | 1.25 ns | -10.9 ps after the tree; -9.0 ps at global route (-107.5 before repair, scan_en free); +4.0 ps at signoff | rel-4 |
-| hold after the tree | met at SS and FF | +12.1 ps at SS, +4.8 ps at FF | rel-4 |
+| core clock at SS with OCV | 1.25 ns | -7.2 ps after the tree (first given as -10.9, +3.7 ps); -9.0 ps at global route (-107.5 before repair, scan_en free); +4.0 ps at signoff | rel-4 |
+| hold after the tree | met at SS and FF | +5.7 ps at SS (first given as +12.1, -6.4 ps), +4.8 ps at FF | rel-4 |
 | hold buffers, all | at most 2,759 (release 1.2); aim fewer than 2,000 | 2,728; the aim of 2,000 is missed | rel-4 |
-| hold buffers on macro-pin paths | at most 1,061 (release 1.2) | **1,147, missed** (142 at a macro pin, 1,005 through logic) | rel-4 |
-| macro clock after the register mean | release 1.1's window (final: +30 to +78 ps at SS, +19 to +65 ps at FF) | **+53 to +95 ps at SS, +32 to +69 ps at FF, later than release 1.1** | rel-4 (final reports) |
+| hold buffers on macro-pin paths | at most 1,061 (release 1.2) | **1,147, missed** (142 at a macro pin, 1,005 through logic); 1,015 in rel-5, not signed off | rel-4 |
+| macro clock after the register mean | release 1.1's own figures (tree: +54 to +74 ps at SS; final: +30 to +78 ps at SS, +19 to +65 ps at FF) | **tree +55 to +82 ps, final +53 to +95 ps at SS and +32 to +69 ps at FF, later than release 1.1**; rel-5: tree +55 to +75, final +54 to +75 at SS and +33 to +55 at FF, not signed off | rel-4 (tree and final reports) |
 | clock pin slew at TT | at most 60 ps | 35.8 ps after the tree (at a macro gate), 27.8 ps at signoff | rel-4 |
 | global route | no overflow | 0 overflow | rel-4 |
 | detailed routing | no violations | 0 markers (24,348 after the first pass) in 1 h 10 min at 14 threads | rel-4 |
@@ -122,19 +136,40 @@ Closed:
   the target of 43, and signoff passes (runs/rel4.rst). The hand-off adds
   an early view for each corner and mode.
 
+- **Corner reports on the stage's parasitics.** `flow/report_corner.tcl`,
+  the tree step and the final step read the constraints after the
+  parasitics, so that the port budgets count from the register nearest the
+  mean; the final report's setup at SS now equals signoff's (+8.5 ps in
+  rel-3, +4.0 ps in rel-4, +4.9 ps in rel-5). Every session that reads the
+  constraints is listed with its order in runs/rel5.rst.
+
 Open:
+- **The flow at the head of main is not signed off.** Run rel-5 of it
+  failed signoff's `electrical` check: a 74-pin branch of the scan enable
+  tree (`net511`, driven by `load_slew512`) and one logic net reach
+  343 ps of slew at SS against 320 after detailed routing, and the routing
+  ECO, which only swaps threshold voltages, could not mend them. Every
+  other check passed. A scripted ECO that splits such a net with a buffer,
+  or a slew margin at global route, was not tried, and the routing ECO
+  does not yet stop on slew that it leaves (runs/rel5.rst).
 - **Hold buffers.** 2,728 in release 1.2 (2,759 in release 1.1), over the
   project's aim of 2,000, and 1,147 of them on macro-pin paths, over
   release 1.2's target of 1,061. The macro clocks stand 53 to 95 ps after
-  the register mean at SS in the final database, later than release 1.1's
-  30 to 78 ps: the flow hangs each macro's gate for 60 ps after the mean
-  at SS and leaves out the wire to the gate, 10 to 20 ps. Neither is a
-  signoff check, so neither has a row in signoff/pending (runs/rel4.rst).
+  the register mean at SS in release 1.2's final database, later than
+  release 1.1's 30 to 78 ps; the leaf buffers that clock them arrive 10 to
+  17 ps later against the mean after routing than after the tree. rel-5's
+  flow cut these to 2,539 and 1,015, with the macros 54 to 75 ps after the
+  mean, but rel-5 is not signed off. Neither target is a signoff check,
+  so neither has a row in signoff/pending (runs/rel4.rst, runs/rel5.rst).
 - **Global route.** In the installed router's incremental mode, a hold
   repair after `repair_timing` in the same session stopped on GRT-0228
   (edge usage 65535), and ending that session stopped on GRT-0116, so the
   flow routes again from scratch after each setup repair. The second setup
   round was added on a probe figure that turned out wrong (runs/rel4.rst).
+  In rel-5, `repair_timing` stopped on GRT-0228 in the session in which
+  `repair_design` had just buffered ten nets; the flow at the head of main
+  repairs slew in a session of its own and setup without buffer removal,
+  and the router's cause was not traced (runs/rel5.rst).
 - **Scan-input nets.** Each chain's head lies where the restitch after the
   tree puts it, so each scan input drives a long net; in rel-2 global route
   read `scan_in[3]`'s hold 18 ps better than signoff. A flow-only margin of
