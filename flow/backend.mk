@@ -49,8 +49,8 @@ $(BUILD)/route/3_inputs.sha: $(BUILD)/route/1_route.odb flow/route_eco.tcl flow/
 		flow/markers.tcl $(SDC_FILES) $(FLOW_COMMON)
 	@$(STAMP) $@ $^ THREADS=$(THREADS)
 $(BUILD)/route/2_eco.odb: $(BUILD)/route/3_inputs.sha
-	$(call openroad,flow/route_eco.tcl,$(BUILD)/route/2_eco_plan.log,FLOW_HOME=$(FLOW_HOME) INPUT=$(BUILD)/route/1_route.odb SDC=constraints/func.sdc REPORTS=$(ROUTE_REPORTS) SWAPS=$(ROUTE_REPORTS)/eco_swaps.txt)
-	$(call openroad,flow/route_apply.tcl,$(BUILD)/route/2_eco.log,INPUT=$(BUILD)/route/1_route.odb SWAPS=$(ROUTE_REPORTS)/eco_swaps.txt DRC=$(ROUTE_REPORTS)/route_drc.rpt REPORTS=$(ROUTE_REPORTS) OUTPUT=$@)
+	$(call openroad,flow/route_eco.tcl,$(BUILD)/route/2_eco_plan.log,FLOW_HOME=$(FLOW_HOME) INPUT=$(BUILD)/route/1_route.odb SDC=constraints/func.sdc REPORTS=$(ROUTE_REPORTS) SWAPS=$(ROUTE_REPORTS)/eco_swaps.txt SPLITS=$(ROUTE_REPORTS)/eco_splits.txt)
+	$(call openroad,flow/route_apply.tcl,$(BUILD)/route/2_eco.log,INPUT=$(BUILD)/route/1_route.odb SWAPS=$(ROUTE_REPORTS)/eco_swaps.txt SPLITS=$(ROUTE_REPORTS)/eco_splits.txt DRC=$(ROUTE_REPORTS)/route_drc.rpt REPORTS=$(ROUTE_REPORTS) OUTPUT=$@)
 	@grep -h "^ECO\|^ROUTE" $(BUILD)/route/2_eco_plan.log $(BUILD)/route/2_eco.log | grep -v " swap "
 
 # FINAL VIEWS

@@ -31,6 +31,43 @@ close $handle
 puts "ECO $applied swaps applied"
 set markers [read_route_markers $env(DRC)]
 
+# SLEW SPLITS
+# Each net listed by flow/route_eco.tcl gets a BUFx12f_ASAP7_75t_SL at the centre of its pins over
+# the slew bar, driving those pins. The new buffers are legalized, the split nets lose their wires,
+# the incremental global route is closed so that the changed nets get guides, and the detailed router
+# routes every net left without wires. Without splits the incremental mode stays open, as above.
+set handle [open $env(SPLITS)]
+set split_lines [lsearch -all -inline -not -exact [split [read $handle] \n] ""]
+close $handle
+if {[llength $split_lines]} {
+    set split_buffer BUFx12f_ASAP7_75t_SL
+    foreach line $split_lines {
+        lassign $line net_name names
+        set pins [get_pins $names]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $pins {
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+            set sum_x [expr {$sum_x + [microns $x]}]
+            set sum_y [expr {$sum_y + [microns $y]}]
+        }
+        set location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} { error "split list names net $net_name, which the database lacks" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        set buffer [insert_buffer -buffer_cell $split_buffer -load_pins $pins -location $location \
+            -buffer_name slew_split -net_name slew_split_net]
+        puts [format "ECO split %s: %d pins to %s at (%.1f, %.1f)" $net_name [llength $pins] [get_full_name $buffer] {*}$location]
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $env(REPORTS)/eco_split_drc.rpt -verbose 1
+    set markers [read_route_markers $env(REPORTS)/eco_split_drc.rpt]
+    puts "ECO [llength $split_lines] nets split for slew, [llength $markers] markers after routing them"
+}
+
 # MARKER REPAIR
 # Markers that the router's own iterations leave are repaired by taking up every wire near them and
 # routing those nets again with the rest in place, which changes the order the router meets them in.

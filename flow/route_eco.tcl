@@ -314,6 +314,30 @@ set slew_swaps [slew_swaps 288.0]
 puts "ECO $slew_swaps drivers swapped to a faster twin for slew"
 report_eco "after slew swaps"
 
+# SLEW SPLITS
+# Load pins still over the bar after the swaps sit on nets whose driver has no faster twin. In rel-5
+# they were the far pins of two routed nets with a resistive route: a 74-pin branch of the scan enable
+# tree, whose BUFx12f_SL gave 81 ps at its output and 343 ps at the far SE pins. Each such net is
+# listed with its pins over the bar, and flow/route_apply.tcl gives those pins a buffer of their own
+# beside them and routes the changed nets again.
+sta::redirect_file_begin $env(REPORTS)/eco_slew_left.txt
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set handle [open $env(REPORTS)/eco_slew_left.txt]
+set splits {}
+foreach line [split [read $handle] \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $splits $net] || [lsearch -exact [dict get $splits $net] $name] < 0} { dict lappend splits $net $name }
+}
+close $handle
+set handle [open $env(SPLITS) w]
+dict for {net names} $splits { puts $handle [list $net $names] }
+close $handle
+puts "ECO [dict size $splits] nets to split for slew, [llength [concat {*}[dict values $splits]]] pins"
+
 # HOLD SWAPS
 # Hold is repaired without wires too: the first cell on a short path, the launching flop included,
 # that has a slower twin (SLVT to LVT, LVT to RVT) becomes it, where the setup slack through it is at
