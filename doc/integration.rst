@@ -16,9 +16,10 @@ those of release 1.0 (run rel-1, the bounding rectangle with the notch held
 out) and the earlier run full-1 (``runs/index.rst``). The worked examples
 in the text, the hand check of a hold arc's sign and the small parent
 netlist that loads an output, were made on rel-1's views and were not
-repeated on rel-3's. Release 1.2 (run rel-4, ``runs/rel4.rst``) has its own
-column in that table, and the views checks and early views of rel-4 are
-given in its run record.
+repeated on rel-3's. Release 1.2's first build (run rel-4,
+``runs/rel4.rst``) has its own column in that table; its release build
+(run rel-5, ``runs/rel5.rst``) gives its signoff figures and views checks
+in its run record.
 
 Views
 -----
@@ -334,9 +335,9 @@ Estimates and limits
   at 1 instead and leave the gates' SE free. ``scan_en`` then has arcs into
   the clock gates. The ``shift`` SDC in the folder keeps the case on the port,
   as signoff reads it.
-- The block is signed off (rel-4, release 1.2), with hold inside it at FF
-  of +7.6 ps in both modes (``alloc_payload[14]_reg`` to a scan input of
-  the input buffer; +8.0 ps in rel-3). The views carry the block's port
+- The block is signed off (rel-5, release 1.2), with hold inside it at FF
+  of +8.6 ps in both modes (rel-4: +7.6 ps, ``alloc_payload[14]_reg`` to a
+  scan input of the input buffer; rel-3: +8.0 ps). The views carry the block's port
   arcs, not its inner paths. Flat timing of a parent, with its own clock
   edge at ``clk`` and both levels' parasitics, can read hold inside a
   block a few ps worse than the block's own run, so the parent's flat run
@@ -777,8 +778,11 @@ timed in a parent, and no hold path through it was checked.
 Figures
 -------
 
-One row for each figure that the parent uses. The rel-4 column, release
-1.2, is the one that the hand-off holds; the text above gives rel-3's
+One row for each figure that the parent uses. The rel-4 column is release
+1.2's first build; the hand-off now holds rel-5's build, whose signoff
+figures are in ``runs/rel5.rst``: setup +4.6 ps and hold +8.6 ps, within
+1.0 ps of rel-4's, and IR drop and power equal to rel-4's at the digits
+given below. Its views were not added to this table; the text above gives rel-3's
 figures unless it names rel-4. Each column comes from its run's
 signoff report and from ``make handoff-figures``
 (``scripts/view_figures.py``), which reads the views' summary and the

@@ -211,11 +211,11 @@ standard cells, taps and macros.
      - ``rel4.rst``
    * - rel-5
      - 40b57cd
-     - release 1.2 again on the flow of 199446e (constraints read on each stage's parasitics, macro gates hung by measured arrival, macro clock swaps in the ECO); signoff FAIL on slew of two nets, every other check passing
-     - +4.9
+     - release run of release 1.2 on the flow of 697e89a (constraints read on each stage's parasitics, macro gates hung by measured arrival, macro clock swaps and slew splits in the ECO), five starts; the third failed signoff on slew, the fifth passed in a ``--record`` run and under the release bars
+     - +4.6
      - 0.0
-     - +8.9 (FF)
+     - +8.6 (FF)
      - 0
      - 0
-     - 10,713
+     - 10,714
      - ``rel5.rst``

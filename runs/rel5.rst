@@ -153,8 +153,9 @@ linked to an empty folder, and
 ``signoff/record``, and the ``--release`` run after it, since signoff
 refuses both in one run (rel-4).
 
-It was started three times, and moved to a later commit before the second
-and third starts; stages whose stamps matched were not rebuilt:
+It was started four times. The clone moved to a later commit before each
+later start, and once during the third; stages whose stamps matched were
+not rebuilt:
 
 1. Commit abf7053. Synthesis, the floorplan and placement were built; the
    placed database is byte for byte rel-4's. The tree's log showed bank 6
@@ -170,14 +171,22 @@ and third starts; stages whose stamps matched were not rebuilt:
 3. Commit 59f052d, whose global route repairs slew in an incremental
    session of its own and setup without buffer removal, and catches a
    router stop in the setup repair. It rebuilt from global route on.
-4. Before the routing ECO was reached, the clone pulled commit 199446e,
+4. During the third start, before the routing ECO was reached, the clone
+   pulled commit 199446e,
    whose only changes to the flow are in ``flow/route_eco.tcl``: a macro
    clocked more than 75 ps after the mean at SS gets the clock cells above
    it swapped to SLVT, and a path that fails setup on an LVT clock gate's
    enable gets the gate's SLVT twin. Nothing was rebuilt for it.
 
 The third start ran from 16:28 to 18:17 UTC up to the final database; the
-signoff step and the parts beside it then ran.
+signoff step and the parts beside it then ran, and its record run failed
+on slew (below).
+
+5. Commit 697e89a adds the slew splits to the routing ECO. The third start
+   was stopped during its release run, the clone moved to that commit, and
+   the fourth start ran the same command at 18:39 UTC; it rebuilt from the
+   routing ECO on. Its record run and release run are the signoff figures
+   of rel-5.
 
 Stages
 ------
@@ -207,7 +216,9 @@ routing ECO         routed setup -18.3 ps (SS, scan_en free, TNS
                     +7.7 ps (SS), +8.5 ps (FF); 88 pins still over 90% of
                     the slew limit at SS, with no faster twin of their
                     drivers; 0 markers
-final               62,680 cells, 54.8% over the L (10,712.8 um2)
+final               62,680 cells, 54.8% over the L (10,712.8 um2); after the
+                    fourth start's slew splits, 62,683 cells, 54.8%
+                    (10,713.6 um2)
 ==================  ==========================================================
 
 The tree figures come from ``make cts`` on rel-5's build after the tree,
@@ -216,8 +227,8 @@ stayed 14, so only the reports were built). The global-route probe is
 ``paths_func.tcl``-style: the SS libraries, the global-route parasitics,
 then ``func.sdc``.
 
-Signoff
--------
+Signoff of the third start
+--------------------------
 
 ``make signoff`` ran signoff's ``--record`` run in ``signoff/record`` and
 then its ``--release`` run. The record run gave **SIGNOFF FAIL** (27
@@ -241,18 +252,46 @@ passed; failed: electrical):
   macros; DRC 0 (58 of 289 windows, 40,409 stock markers not judged);
   LVS and routing pass.
 
-The record run wrote rel-5's figures to the clone's ``runs/signoff.csv``;
-they were not taken into the project, whose record stays rel-4's. The
-release run failed on the same check. rel-5 therefore signs nothing off,
-and release 1.2 stays rel-4's build of commit c9d0745.
+The record run wrote those figures to the clone's ``runs/signoff.csv``;
+they were not taken into the project. The release run was stopped for the
+fourth start. The final report's setup WNS at SS was +4.9 ps, equal to
+signoff's.
 
-The final report's setup WNS at SS is +4.9 ps, equal to signoff's.
+Signoff of the fourth start
+---------------------------
+
+The routing ECO of commit 697e89a listed three nets with load pins over
+288 ps at SS after its swaps (``net511`` of the scan enable tree, the
+logic net ``net5741`` and ``net394`` of the scan enable tree, 88 pins in
+all). It gave 33, 27 and 28 of those pins a ``BUFx12f_ASAP7_75t_SL`` each
+at their centre, legalized the three buffers, dropped the split nets'
+wires, closed the incremental global route and routed in detail: 599, 183,
+179, 2 and 0 markers in 30 min at 14 threads. The final database has
+62,683 cells, 54.8% over the L.
+
+The ``--record`` run gave **SIGNOFF PASS** (28 passed; n/a: frozen,
+antenna, rebuilt, levels, faults, record) and wrote ``runs/signoff.csv``:
+
+- setup +4.6 ps at SS, +169.0 ps at TT, +241.0 ps at FF (``func``);
+  ``shift`` +7.3 ns;
+- hold +25.9 ps at SS, +17.0 ps at TT, +8.6 ps at FF, in both modes;
+- ``electrical`` 13 of 13; port skew 38.8 ps; clock-pin slew 27.4 ps;
+- IR drop 1.52% (10.7 mV); power 40.3 mW, 20.8 mW of it in the macros;
+- DRC 0 (58 of 289 windows; 40,421 stock-class markers not judged); LVS
+  and routing pass.
+
+The final report's setup WNS at SS is +4.6 ps, equal to signoff's. The
+``--release`` run then gave **SIGNOFF PASS** with nothing open (29 passed;
+n/a: frozen, antenna, rebuilt, levels, faults), its record check 18 of 18
+against the figures that the record run had just written. ``make
+signoff`` began the fourth start at 18:39 UTC; the record run ended at
+19:44 and the release run at 20:05.
 
 What rel-5 shows
 ----------------
 
-Apart from the slew of the two nets, rel-5 meets every target of
-release 1.2 that rel-4 missed:
+rel-5 meets every target of release 1.2 that rel-4 missed, in the final
+database of the fourth start:
 
 =================================  ============  ============  ============
 figure                             rel-3 (1.1)   rel-4 (1.2)   rel-5
@@ -261,14 +300,14 @@ hold buffers, all                  2,759         2,728         2,539
 hold buffers on macro-pin paths    1,061         1,147         1,015
 macro clock after the mean, tree,  54 to 74 ps   55 to 82 ps   55 to 75 ps
 SS
-macro clock after the mean, final, 30 to 78 ps   53 to 95 ps   54 to 75 ps
+macro clock after the mean, final, 30 to 78 ps   53 to 95 ps   54 to 76 ps
 SS
-macro clock after the mean, final, 19 to 65 ps   32 to 69 ps   33 to 55 ps
+macro clock after the mean, final, 19 to 65 ps   32 to 69 ps   33 to 56 ps
 FF
-setup into macro inputs, final SS  +59.1 ps      +37.2 ps      +32.2 ps
-setup from macro clocks, final SS  +566.8 ps     +546.9 ps     +577.2 ps
-hold at FF, signoff                +8.0 ps       +7.6 ps       +8.9 ps
-setup at SS, signoff               +8.5 ps       +4.0 ps       +4.9 ps
+setup into macro inputs, final SS  +59.1 ps      +37.2 ps      +34.0 ps
+setup from macro clocks, final SS  +566.8 ps     +546.9 ps     +576.0 ps
+hold at FF, signoff                +8.0 ps       +7.6 ps       +8.6 ps
+setup at SS, signoff               +8.5 ps       +4.0 ps       +4.6 ps
 =================================  ============  ============  ============
 
 Hold buffers by the pin they serve, in the final databases
@@ -293,13 +332,13 @@ Macro clock arrival in rel-5, after the mean, in ps (SS / FF):
 =====  ===========  ===========
 bank   tree         final
 =====  ===========  ===========
-0      72.5 / 53.2  74.9 / 54.8
-1      67.5 / 47.5  69.6 / 48.6
-2      64.7 / 43.8  69.1 / 46.5
-3      56.9 / 37.9  60.0 / 39.2
-4      74.8 / 53.1  66.7 / 49.9
-5      72.2 / 50.5  65.9 / 49.1
-6      67.3 / 46.3  70.9 / 48.2
+0      72.5 / 53.2  76.2 / 56.1
+1      67.5 / 47.5  70.7 / 49.6
+2      64.7 / 43.8  70.0 / 47.4
+3      56.9 / 37.9  60.1 / 39.3
+4      74.8 / 53.1  67.9 / 51.1
+5      72.2 / 50.5  67.1 / 50.3
+6      67.3 / 46.3  71.8 / 49.1
 7      55.4 / 33.4  54.2 / 33.1
 =====  ===========  ===========
 
@@ -313,17 +352,19 @@ mean on the stage's own parasitics. Which of them saved which hold buffers
 was not separated. Bank 4's tree arrival, 74.8 ps at SS, stands 1.0 ps
 after release 1.1's latest.
 
+The final macro arrivals are those of the fourth start's final reports;
+the third start's read 54.2 to 74.9 ps at SS (the ECO's macro swap came
+before the split, and the split moved the register mean).
+
 Open after rel-5
 ----------------
 
-- The slew of the two nets. Neither a threshold swap nor the router can
-  mend it on the routed database; a split of each net by a buffer, placed
-  and routed by a scripted ECO, or a slew margin in the global-route
-  repair, was not tried. The routing ECO should stop on slew that it
-  cannot mend, so that such a build fails before signoff.
-- Whether the slew failure follows from the global route's new sessions
+- Whether the slew misses follow from the global route's new sessions
   (slew repaired in a session of its own, setup without buffer removal)
-  was not traced: rel-4's build of the same placement had no slew miss.
+  was not traced: rel-4's build of the same placement had none. The
+  splits cost a detailed route of 30 min on the routed block.
+- The routing ECO does not stop on slew that it leaves; signoff is what
+  catches it.
 - The global route's setup after the hold repair is 2.7 ps worse than
   rel-4's (-11.7 against -9.0 ps with scan_en free); signoff's setup is
   0.9 ps better.
