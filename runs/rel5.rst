@@ -287,6 +287,17 @@ against the figures that the record run had just written. ``make
 signoff`` began the fourth start at 18:39 UTC; the record run ended at
 19:44 and the release run at 20:05.
 
+Parts built beside signoff in the fourth start: the scan shift passes on
+the placed and final netlists and fails on a cut chain; the four-state
+run passes (XCHECK PASS); the SLVT share is 2.0% of 62,683 cells (SLVT
+1,279); the floorplan check and the withdrawn-shape check pass. The
+hand-off views pass their checks: LEF, netlists and Liberty views agree,
+every arc of the twelve views (3,084 a ``func`` view, 3,088 a ``shift``
+view) is within 3 ps of flat timing, the largest difference -1.82 ps at SS,
+-1.58 ps at TT and -1.51 ps at FF (``dec_stall`` clock-to-output), and
+every broken copy fails. The parent trial reads ``br_ckpt_valid`` at FF
+as 255.64 ps max and 248.69 ps min (rise). ``make signoff`` exited 0.
+
 What rel-5 shows
 ----------------
 

@@ -80,7 +80,7 @@ rel-3's in runs/rel3.rst. Release 1.1's table is in
 | scan shift | every chain | pass on the placed and final netlists; fails on a cut chain | rel-5 |
 | four-state run, final netlist | no unknown control output | pass | rel-5 |
 | withdrawn shape absent | none in netlist, DEF, GDS | none | rel-5 |
-| hand-off views | checks pass | rel-5's view checks, built beside its signoff, had not ended when this table was written; rel-4's: LEF, netlist and Liberty pins agree; every arc of the six Liberty views and the six early views (func and shift at SS, TT, FF; 3,084 and 3,088 a view) within 3 ps of flat timing, largest -1.70 ps (`dec_stall` clock-to-output at SS); broken copies fail | rel-4 |
+| hand-off views | checks pass | LEF, netlist and Liberty pins agree; every arc of the six Liberty views and the six early views (func and shift at SS, TT, FF; 3,084 and 3,088 a view) within 3 ps of flat timing, largest -1.82 ps (`dec_stall` clock-to-output at SS); broken copies fail; parent timing of `br_ckpt_valid` at FF 255.6 ps max, 248.7 ps min (rise) | rel-5 |
 
 Run records are in [runs/](runs/index.rst): release 1.2 in
 [runs/rel5.rst](runs/rel5.rst) (its first build in
