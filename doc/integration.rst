@@ -782,7 +782,7 @@ One row for each figure that the parent uses. The rel-4 column is release
 1.2's first build; the hand-off now holds rel-5's build, whose signoff
 figures are in ``runs/rel5.rst``: setup +4.6 ps and hold +8.6 ps, within
 1.0 ps of rel-4's, and IR drop and power equal to rel-4's at the digits
-given below. Its views were not added to this table; the text above gives rel-3's
+given below, and its views and their checks are in that record; the text above gives rel-3's
 figures unless it names rel-4. Each column comes from its run's
 signoff report and from ``make handoff-figures``
 (``scripts/view_figures.py``), which reads the views' summary and the
