@@ -277,20 +277,25 @@ proc faster_master {master_name} {
     return $master
 }
 
+# Pins over the session's slew limit, from report_check_types written to the named report.
+proc slew_violators {report} {
+    sta::redirect_file_begin $report
+    report_check_types -max_slew -violators
+    sta::redirect_file_end
+    set handle [open $report]
+    set pins {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    close $handle
+    return $pins
+}
+
 proc slew_swaps {limit} {
     set swaps 0
     set_max_transition $limit [current_design]
     for {set round 1} {$round <= 5} {incr round} {
-        set report $::env(REPORTS)/eco_slew_$round.txt
-        sta::redirect_file_begin $report
-        report_check_types -max_slew -violators
-        sta::redirect_file_end
-        set handle [open $report]
-        set pins {}
-        foreach line [split [read $handle] \n] {
-            if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
-        }
-        close $handle
+        set pins [slew_violators $::env(REPORTS)/eco_slew_$round.txt]
         set chosen {}
         foreach name $pins {
             set pin [get_pins -quiet $name]
@@ -316,23 +321,18 @@ report_eco "after slew swaps"
 
 # SLEW SPLITS
 # Load pins still over the bar after the swaps sit on nets whose driver has no faster twin. In rel-5
-# they were the far pins of two routed nets with a resistive route: a 74-pin branch of the scan enable
-# tree, whose BUFx12f_SL gave 81 ps at its output and 343 ps at the far SE pins. Each such net is
-# listed with its pins over the bar, and flow/route_apply.tcl gives those pins a buffer of their own
-# beside them and routes the changed nets again.
-sta::redirect_file_begin $env(REPORTS)/eco_slew_left.txt
-report_check_types -max_slew -violators
-sta::redirect_file_end
-set handle [open $env(REPORTS)/eco_slew_left.txt]
+# they were the far pins of resistive routed nets: two nets over signoff's 320 ps, among them a
+# 74-pin branch of the scan enable tree whose BUFx12f_SL gave 81 ps at its output and 343 ps at the
+# far SE pins, and a third over this 288 ps bar. Each such net is listed with its pins over the bar,
+# and flow/route_apply.tcl gives those pins a buffer of their own beside them and routes the changed
+# nets again.
 set splits {}
-foreach line [split [read $handle] \n] {
-    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+foreach name [slew_violators $env(REPORTS)/eco_slew_left.txt] {
     set pin [get_pins -quiet $name]
     if {$pin eq "" || [get_property $pin direction] ne "input"} continue
     set net [get_full_name [get_nets -of_objects $pin]]
     if {![dict exists $splits $net] || [lsearch -exact [dict get $splits $net] $name] < 0} { dict lappend splits $net $name }
 }
-close $handle
 set handle [open $env(SPLITS) w]
 dict for {net names} $splits { puts $handle [list $net $names] }
 close $handle

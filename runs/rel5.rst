@@ -223,9 +223,10 @@ final               62,680 cells, 54.8% over the L (10,712.8 um2); after the
 
 The tree figures come from ``make cts`` on rel-5's build after the tree,
 run beside global route with ``OPENROAD`` at 3 threads (``THREADS``
-stayed 14, so only the reports were built). The global-route probe is
-``paths_func.tcl``-style: the SS libraries, the global-route parasitics,
-then ``func.sdc``.
+stayed 14, so only the reports were built). The global-route figure with
+scan_en at 0 comes from a probe session that is not part of the flow: it
+read the global-route database, the SS libraries and the global-route
+parasitics, then ``func.sdc``, and reported the worst paths.
 
 Signoff of the third start
 --------------------------
@@ -379,3 +380,10 @@ Open after rel-5
 - The global route's setup after the hold repair is 2.7 ps worse than
   rel-4's (-11.7 against -9.0 ps with scan_en free); signoff's setup is
   0.9 ps better.
+
+After the run, ``flow/route_eco.tcl`` read its slew reports through one
+shared procedure in place of two copies of the same parser. Its plan
+session, run again on rel-5's routed database at 14 threads, wrote swap
+and split lists byte for byte equal to rel-5's (``cmp``), so
+``flow/route_apply.tcl`` gets the same inputs; the later stages were not
+run again on that commit.
