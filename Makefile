@@ -111,11 +111,12 @@ ci-early: $(BUILD)/place/2_stitched.odb
 ci-xcheck: $(BUILD)/synth/rename_stage.v
 	KIT=$(KIT) scripts/xcheck.sh $(BUILD)/synth/rename_stage.v $(BUILD)/xcheck
 
-# Fails on an SDC warning, an unconstrained endpoint, an illegal macro or an unconnected supply.
+# Fails on an SDC warning, an unconstrained or unclocked endpoint (in shift mode too, behind the clock
+# gates), an illegal macro or an unconnected supply.
 CHECKS = $(BUILD)/place/checks
 ci-flow: $(CHECKS)/done.txt
 $(CHECKS)/inputs.sha: $(BUILD)/place/2_stitched.odb $(BUILD)/place/4_placed.odb flow/check_timing.tcl flow/check_physical.tcl scripts/check_floorplan.tcl \
-		tests/cases/break_macro_clock.tcl $(SDC_FILES) $(FLOW_COMMON)
+		tests/cases/break_macro_clock.tcl tests/cases/shift_port_case.sdc $(SDC_FILES) $(FLOW_COMMON)
 	@$(STAMP) $@ $^ THREADS=$(THREADS)
 $(CHECKS)/done.txt: $(CHECKS)/inputs.sha
 	$(call openroad,flow/check_timing.tcl,$(CHECKS)/timing_func.log,INPUT=$(BUILD)/place/2_stitched.odb MODE=func SDC=constraints/func.sdc REPORTS=$(CHECKS))
@@ -127,11 +128,15 @@ $(CHECKS)/done.txt: $(CHECKS)/inputs.sha
 		$(OPENROAD) flow/check_timing.tcl > $(CHECKS)/macro_unclocked.log 2>&1; then \
 		echo "FAIL check_timing.tcl passed a checkpoint macro left unclocked in func mode"; exit 1; fi
 	grep -q "^CHECK FAIL func" $(CHECKS)/macro_unclocked.log
+	if env KIT=$(KIT) INPUT=$(BUILD)/place/2_stitched.odb MODE=shift SDC=tests/cases/shift_port_case.sdc REPORTS=$(CHECKS)/shift_port_case \
+		$(OPENROAD) flow/check_timing.tcl > $(CHECKS)/shift_port_case.log 2>&1; then \
+		echo "FAIL check_timing.tcl passed shift mode held by a case on the scan_en port"; exit 1; fi
+	grep -q "^CHECK FAIL shift" $(CHECKS)/shift_port_case.log
 	$(call openroad,flow/check_physical.tcl,$(CHECKS)/physical.log,INPUT=$(BUILD)/place/2_stitched.odb GRID_ONLY=1)
 	$(call openroad,scripts/check_floorplan.tcl,$(CHECKS)/floorplan.log,FLOORPLAN_DB=$(BUILD)/floorplan/2_scan.odb INPUT=$(BUILD)/place/4_placed.odb)
 	scripts/check_withdrawn.sh $(BUILD)/synth/rename_stage.v
 	@{ grep -h "CHECK PASS\|set aside" $(CHECKS)/timing_*.log $(CHECKS)/physical.log $(CHECKS)/floorplan.log; \
-		grep -h "^CHECK FAIL" $(CHECKS)/macro_unclocked.log | sed 's/^/BROKEN /'; } | tee $@
+		grep -h "^CHECK FAIL" $(CHECKS)/macro_unclocked.log $(CHECKS)/shift_port_case.log | sed 's/^/BROKEN /'; } | tee $@
 
 # FEED POINTS
 # signoff's [power] sources follow the feed points of the placed design's IR estimate.

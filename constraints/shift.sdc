@@ -4,8 +4,12 @@ set_clock_uncertainty -setup 35 [get_clocks shift_clk]
 set_clock_uncertainty -hold 10 [get_clocks shift_clk]
 
 # MODE
-# Shift mode holds scan_en high, so every scan flop captures SI and the clock gates stay open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds every scan flop's SE pin high, so every scan flop captures SI. The case stands on the
+# scan flops' SE pins, not on the scan_en port: OpenSTA passes no rising edge through an ICG cell whose
+# SE is held at 1, and a case on the port would leave every register and macro behind a clock gate
+# unclocked, with its scan hops untimed. The clock gates' SE pins stay free, so the gates pass the
+# clock in timing as they do in silicon while scan_en is 1, and scan_en is timed into them.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
 
 source [file join [file dirname [info script]] common.sdc]
 set outside [at_mean_arrival shift_clk]
