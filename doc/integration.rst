@@ -216,7 +216,10 @@ Reset
 
 ``rst_n`` is synchronous and active low, with the 560 ps input budget. Its
 window at the ports, the registered copy inside and the minimum length of
-one cycle are given in ``interface.rst`` under Reset.
+one cycle are given in ``interface.rst`` under Reset. That section also
+says that ``rst_n`` must be asserted together with the resets of decode,
+the branch unit, the clusters and retire: a reset of the block alone is not
+allowed.
 
 Scan
 ----

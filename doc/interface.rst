@@ -77,7 +77,9 @@ group offered while ``dec_stall`` is 1 is not taken, and decode must offer
 it again, unchanged, until it is taken or a redirect withdraws it.
 ``dec_valid`` of ``000000`` is an empty cycle. ``dec_stall`` is a flop, and
 the two-entry input buffer takes the group that is on the port in the cycle
-in which the stall rises.
+in which the stall rises. ``dec_stall`` is 1 in cycle t+1 exactly when both
+buffer entries hold a group at the end of cycle t, in R+1 of an obeyed
+redirect, and from E+1 to F+1 of a reset.
 
 A group taken in cycle t is on its dispatch ports in cycle t+4 when nothing
 waits, and at most in t+5 when it is split (one enabled cluster and more
@@ -223,8 +225,9 @@ Reset
 The block has one reset, ``rst_n``, for its one clock. It is registered once
 inside the block. The flops that face the ports (``dec_stall``, the input
 buffer valids, the dispatch valids and ``br_ckpt_valid``) are reset while
-either ``rst_n`` or its registered copy is 0. Every other flop is reset by
-the registered copy, one cycle later.
+either ``rst_n`` or its registered copy is 0. The rest of the control state
+is reset by the registered copy, one cycle later. The lanes' micro-ops and
+``br_ckpt_id`` are not reset and keep their values through a reset.
 
 Let E be the first cycle with ``rst_n`` at 0, and F the first cycle after it
 with ``rst_n`` at 1.
@@ -245,3 +248,8 @@ reset length is one cycle (E = F - 1): one rising edge that samples
 ``rst_n`` at 0 with setup and hold met. That edge quiets the ports, and the
 registered copy resets every internal flop at the next edge. The block has
 one clock domain, so there is no transfer between clocks to protect.
+
+``rst_n`` must be asserted together with the resets of decode, the branch
+unit, the clusters and retire. Groups, micro-ops, credits, frees and
+checkpoint IDs outstanding at E are lost, so a reset of the block alone is
+not allowed.

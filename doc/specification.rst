@@ -205,8 +205,10 @@ them. Each tag therefore has a 7-bit stamp with a valid bit.
 - When the sequence advances to n, stamps equal to n - 64 (mod 128) are
   cleared, so an old stamp never reads as new after the 7-bit wrap.
 - A restore to k matches every valid stamp s with 0 < (s - k) mod 128 <=
-  (q - k) mod 128, where q is the sequence before the restore. Matched tags
-  are freed and their stamps set to k, because the sequence restarts at k.
+  (q - k) mod 128, where q is the sequence before the restore and k is the
+  7-bit value at which the redirected ID was taken, the one of the 64
+  values below q whose low six bits are the ID. Matched tags are freed and
+  their stamps set to k, because the sequence restarts at k.
 
 Restore
 ~~~~~~~
@@ -224,7 +226,8 @@ R      The raw redirect addresses the eight macros for a read and drops any
        checkpoint write of the cycle. It clears the valid bits being loaded
        into the dispatch output flops and into ``br_ckpt_valid``, empties
        the input buffer and sets ``dec_stall`` for R+1. The sequence is set
-       to the redirected ID. The ended IDs (the redirected one and every ID
+       to the value at which the redirected ID was taken, the one of the 64
+       values below the sequence whose low six bits are the ID. The ended IDs (the redirected one and every ID
        taken after it, including one taken in R) are no longer taken.
 R+1    Read data is loaded into both map banks, the configuration registers
        and the free vectors, ORed with the current free vectors and queues,
