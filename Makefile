@@ -135,7 +135,7 @@ $(CHECKS)/done.txt: $(CHECKS)/inputs.sha
 	$(call openroad,flow/check_physical.tcl,$(CHECKS)/physical.log,INPUT=$(BUILD)/place/2_stitched.odb GRID_ONLY=1)
 	$(call openroad,scripts/check_floorplan.tcl,$(CHECKS)/floorplan.log,FLOORPLAN_DB=$(BUILD)/floorplan/2_scan.odb INPUT=$(BUILD)/place/4_placed.odb)
 	scripts/check_withdrawn.sh $(BUILD)/synth/rename_stage.v
-	@{ grep -h "CHECK PASS\|set aside" $(CHECKS)/timing_*.log $(CHECKS)/physical.log $(CHECKS)/floorplan.log; \
+	@{ grep -h "CHECK PASS\|problems from check_setup" $(CHECKS)/timing_*.log $(CHECKS)/physical.log $(CHECKS)/floorplan.log; \
 		grep -h "^CHECK FAIL" $(CHECKS)/macro_unclocked.log $(CHECKS)/shift_port_case.log | sed 's/^/BROKEN /'; } | tee $@
 
 # FEED POINTS

@@ -136,13 +136,14 @@ it starts.
      - Case C4, both slot orders, threshold and enables.
    * - F12
      - With ``scan_en`` held at 1, OpenSTA passes no edge through a clock
-       gate, so the flow's shift check would see every gated macro
-       unclocked and its input pins as unconstrained endpoints, and fail.
+       gate, so every gated register and macro is unclocked in shift timing
+       and its scan hops and inputs are untimed.
      - serious
-     - The flow's check sets macro pins behind a gate aside by the rule it
-       uses for gated registers and prints their count. Signoff and the
-       shift views still time them.
-     - ``make ci-flow``: the shift check passes and prints the count, and a
+     - The ``shift`` constraints hold the scan flops' SE pins at 1 and leave
+       ``scan_en`` and the gates' SE pins free, so the gates pass the clock.
+       The flow's shift check sets only the scan flops' D pins aside.
+     - ``make ci-flow``: the shift check passes, the same check fails with
+       the case on the port (``tests/cases/shift_port_case.sdc``), and a
        stitched database whose first macro gate has lost its clock fails the
        ``func`` check (``tests/cases/break_macro_clock.tcl``).
    * - F13

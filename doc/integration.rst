@@ -161,7 +161,10 @@ Clock
 ``shift_clk`` at 10 ns in ``shift``. Its tree reaches 5,692 registers
 and 30 clock gates, eight of which clock one macro each. From release 1.2
 a macro's gate opens only in a cycle with ``br_redirect_valid`` or a
-checkpoint write, and every gate is open while ``scan_en`` is 1. The port budgets count from the mean
+checkpoint write, and every gate is open while ``scan_en`` is 1. In
+``shift`` timing the gates pass the clock to the registers and macros
+behind them, because the ``shift`` constraints hold the scan flops' SE pins
+at 1 and leave ``scan_en`` and the gates' SE pins free (see Scan). The port budgets count from the mean
 register arrival, midway between early and late, which the constraints take
 from ``/opt/signoff/sdc.tcl`` behind the ``BUFx2_ASAP7_75t_R`` that they put
 on every input, ``clk`` too. The Liberty views are written without that
@@ -202,7 +205,8 @@ test, reset     ``rst_n``, ``scan_en``, ``scan_in``;         560 ps   680 ps
 With the uncertainty, an output must reach its pin within 535 ps of the
 mean arrival, and an input leaves 655 ps (715 ps for decode inputs) to a
 flop clocked at the mean, its setup included. In ``shift`` every input and
-output has 2 ns against ``shift_clk``, and ``scan_en`` is held at 1.
+output has 2 ns against ``shift_clk``, every scan flop's SE pin is held at
+1, and ``scan_en`` is timed into the clock gates' SE pins.
 
 The SDCs in the hand-off folder are these constraints as ``write_sdc``
 writes them on the routed design, and need neither this project's scripts
@@ -254,6 +258,18 @@ chain  flops  scan_out
 mode, and ``shift_clk`` is 10 ns (100 MHz). The lengths are those of the
 tree stage's stitching log, and ``make scan-shift`` flushed every chain of
 the final netlist in rel-1 and again in rel-3.
+
+The ``shift`` constraints hold the scan flops' SE pins at 1, not the
+``scan_en`` port. OpenSTA passes no rising edge through an ``ICG`` cell
+whose SE is held at 1, so a case on the port would leave every register
+and macro behind a clock gate without a clock in shift timing, and the scan
+hops into and out of them untimed, with nothing failing. With the case on
+the SE pins every scan hop and every macro input is timed, and ``scan_en``
+is timed into the gates' SE pins. A parent that times the block flat in
+``shift`` mode must hold the block's scan flops the same way, not its own
+scan enable net at the block's port. The folder's ``shift`` SDC carries
+one ``set_case_analysis`` line for each SE pin, as ``write_sdc`` writes
+them.
 
 Power
 -----
@@ -331,13 +347,12 @@ Estimates and limits
   final stage extracts once. The three SPEF files are that one file under
   each corner's name (their checksums agree), and the corners differ only
   in their cell libraries.
-- With ``scan_en`` held at 1, OpenSTA passes no clock edge through the
-  clock gates, and the ``shift`` views would time only the ungated
-  registers: one scan input and one scan output of eight had arcs. In the
-  views' copy of the ``shift`` constraints holds the scan flops' SE pins
-  at 1 instead and leave the gates' SE free. ``scan_en`` then has arcs into
-  the clock gates. The ``shift`` SDC in the folder keeps the case on the port,
-  as signoff reads it.
+- The ``shift`` views are written from the ``shift`` constraints, which
+  hold the scan flops' SE pins at 1 and leave the clock gates' SE free, so
+  every scan input and output has arcs and ``scan_en`` has arcs into the
+  clock gates. With the case on the ``scan_en`` port instead, OpenSTA
+  passes no clock edge through the gates and a view would time only the
+  ungated registers: one scan input and one scan output of eight.
 - The block is signed off (rel-5, release 1.2), with hold inside it at FF
   of +8.6 ps in both modes (rel-4: +7.6 ps, ``alloc_payload[14]_reg`` to a
   scan input of the input buffer; rel-3: +8.0 ps). The views carry the block's port
