@@ -13,5 +13,5 @@ rename_stage,period_ns,1.25
 rename_stage,power_mw,40.2942
 rename_stage,setup_slack_ns,0.004634
 rename_stage,synth_cells,58643
-rename_stage,timed_endpoints,25544
+rename_stage,timed_endpoints,25574
 rename_stage,wire_length_um,529563

@@ -1,9 +1,10 @@
 # Probe of the shift-mode scan hops, run by hand for a run record; it is no check and decides nothing.
 # In one session at one corner it reads a database, its SPEF (or, without SPEF, placement estimates
-# with ideal clocks) and one shift-mode SDC, and counts the
-# scan flops' SI pins and the checkpoint macros' inputs whose hold check finds a path, split by
-# whether the pin's register is clocked through a clock gate; macro inputs tied to a constant are
-# counted apart, since they have no path. Run from the project's root:
+# with ideal clocks) and one shift-mode SDC. It counts the scan flops' SI pins and the checkpoint
+# macros' inputs whose hold check finds a path, split by whether the pin's register is clocked through
+# a clock gate; macro inputs tied to a constant are counted apart, since they have no path. It also
+# counts the clock gates' SE pins with a hold and a setup path, which scan_en reaches once the case
+# stands on the scan flops. Run from the project's root:
 #   env KIT=build/kit/kit.tcl INPUT=build/final/rename_stage.odb SPEF=build/final/rename_stage.spef \
 #       SDC=constraints/shift.sdc CORNER=FF openroad -threads 1 -exit -no_splash runs/probes/shift_hops.tcl
 source flow/common.tcl
@@ -88,4 +89,20 @@ foreach kind {"SI ungated" "SI behind a gate" "macro input ungated" "macro input
         set driver [expr {$drivers eq "" ? "no driver" : [get_property [get_cells -of_objects $drivers] ref_name]}]
         puts "HOPS   no hold path: $name, driven by $driver"
     }
+}
+
+# The clock gates' SE pins, which scan_en drives.
+set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == SE"]
+foreach delay {min max} {
+    set timed 0
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -to $gate_pins -group_path_count [llength $gate_pins] -endpoint_path_count 1] {
+        incr timed
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    set check [expr {$delay eq "min" ? "hold" : "setup"}]
+    set slack [expr {$worst eq "" ? "none" : [format "%.1f ps" $worst]}]
+    puts [format "HOPS %s %s clock gate SE: %d of %d pins have a %s path, worst %s slack %s" \
+        [file tail $env(SDC)] $env(CORNER) $timed [llength $gate_pins] $check $check $slack]
 }

@@ -2,10 +2,16 @@
 
 <a href="doc/layout.png"><img src="doc/layout_small.png" alt="Final layout of rename_stage" width="360"></a>
 
-**Release 1.2 (commit 5e2a3df, run rel-5) gates the checkpoint macros'
-clocks: power on the workload falls from 50.1 to 40.3 mW, and the hand-off
-gains early Liberty views. `signoff run --release` on its final build gave
-SIGNOFF PASS with nothing open.** Run rel-5 built the design from a fresh
+**Release 1.2 gates the checkpoint macros' clocks: power on the workload
+falls from 50.1 to 40.3 mW, and the hand-off gains early Liberty views. Its
+current build is run rel-6 (commit d3463f6, [runs/rel6.rst](runs/rel6.rst)),
+whose `shift` constraints hold the scan flops' SE pins at 1 in place of the
+`scan_en` port, so that OpenSTA clocks the registers and macros behind the
+clock gates and times every scan hop. `signoff run --release` on its final
+build gave SIGNOFF PASS with nothing open.** rel-6 rebuilt the design from a
+fresh clone with `make signoff THREADS=14 RELEASE=1 RECORD=1`; its layout
+stages repeat rel-5's, and signoff's figures equal rel-5's except the count
+of timed endpoints (25,544 to 25,574). Run rel-5 (commit 5e2a3df) built the design from a fresh
 clone with `make signoff THREADS=14 RELEASE=1 RECORD=1`, which runs
 signoff's `--record` run and then its `--release` run; it was started four
 times, moving to a later flow commit each time and rebuilding only the
@@ -30,7 +36,8 @@ macros, and a redirect restores the map and free lists from them. The block
 is one flat level on ASAP7 at 800 MHz in an L-shaped outline, so its timing
 is already flat.
 
-The picture (drawn from the GDS of run rel-5 by `make pictures`, with
+The picture (drawn from the GDS of run rel-5 by `make pictures`, and drawn
+byte for byte the same from rel-6's GDS, with
 `scripts/layout_picture.py`) shows the L-shaped die: the eight checkpoint
 macros in two columns, map banks on the west edge and free vectors against
 the notch, the placed cells, the M8 and M9 supply straps and the notch in
@@ -39,10 +46,12 @@ full-1 are in [doc/placed_units.png](doc/placed_units.png).
 
 ## Targets and measured results
 
-Figures come from run rel-5 (runs/rel5.rst): signoff's figures from its
-`--record` run on rel-5's final build, the flow's from its stage logs and
+Figures come from run rel-6 (runs/rel6.rst): signoff's figures from its
+`--record` run on rel-6's final build, the flow's from its stage logs and
 reports (`flow/report_corner.tcl`, which reads the constraints after the
-parasitics). Hold buffers are counted in the final database by
+parasitics; the tree's reports from `make cts` on rel-6's build). Every
+one of them equals rel-5's (runs/rel5.rst) except the detailed-route times
+and signoff's count of timed endpoints. Hold buffers are counted in the final database by
 `scripts/hold_causes.tcl`. rel-4's tree figures, first given from the
 reports that read the constraints before the parasitics, are restated in
 runs/rel4.rst (setup -10.9 to -7.2 ps, hold at SS +12.1 to +5.7 ps), and
@@ -52,35 +61,36 @@ rel-3's in runs/rel3.rst. Release 1.1's table is in
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | 6 micro-ops a cycle | 6.000 | rel-5 (bench workload) |
-| decode to dispatch latency | at most 5 cycles | 4 (5 for split groups) | rel-5 (bench) |
-| redirect to first renamed group | at most 4 cycles | 4, all 64 checkpoints restored | rel-5 (bench restore) |
-| bench, coverage, mutants | signoff bars | pass, two equivalent survivors | rel-5 |
-| cells | about 50,000 (planned 58,669, doc/specification.rst) | 58,643 synthesized (signoff's count), 62,683 in the final database | rel-5 |
-| outline | L, notch at the northeast for the branch unit | DIEAREA, core and rows are the L; nothing of the block over the notch (scripts/check_floorplan.tcl on the final database and DEF) | rel-5 |
-| core clock at SS with OCV | 1.25 ns | -7.2 ps after the tree; -11.7 ps at global route (-103.1 before repair, scan_en free); +4.6 ps at signoff | rel-5 |
-| hold after the tree | met at SS and FF | +17.8 ps at SS, +4.8 ps at FF | rel-5 |
-| hold buffers, all | at most 2,759 (release 1.2); aim fewer than 2,000 | 2,539; the aim of 2,000 is missed | rel-5 |
-| hold buffers on macro-pin paths | at most 1,061 (release 1.2) | 1,015 (111 at a macro pin, 904 through logic); rel-4 had 1,147 | rel-5 |
-| macro clock after the register mean | release 1.1's own figures (tree: +54 to +74 ps at SS; final: +30 to +78 ps at SS, +19 to +65 ps at FF) | tree +55 to +75 ps at SS (bank 4 1.0 ps after release 1.1's latest); final +54 to +76 ps at SS, +33 to +56 ps at FF | rel-5 (tree and final reports) |
-| macro paths, final SS | restore read and macro inputs met | restore read +576.0 ps, macro inputs +34.0 ps (release 1.1: +566.8 and +59.1 ps) | rel-5 |
-| clock pin slew at TT | at most 60 ps | 36.4 ps after the tree (at a macro gate), 27.4 ps at signoff | rel-5 |
-| global route | no overflow | 0 overflow in the first route; no router stop | rel-5 |
-| detailed routing | no violations | 0 markers (24,109 after the first pass) in 58 min at 14 threads; the ECO's slew splits routed 599 to 0 in 30 min | rel-5 |
-| setup, signoff | met at every corner, both modes | +4.6 ps at SS, +169.0 ps at TT, +241.0 ps at FF (func); shift +7.3 ns | rel-5 |
-| hold, signoff | met at every corner, both modes | +25.9 ps at SS, +17.0 ps at TT, +8.6 ps at FF (func and shift) | rel-5 |
-| hold at FF for the parent | at least +6 ps, both modes | +8.6 ps in both | rel-5 |
-| DRC, LVS, routing | signoff | pass, 0 violations; the deck ran on 58 of the die's 289 windows (40,421 stock-class markers not judged; ASAP7 has no antenna rules) | rel-5 |
-| clocks, electrical | signoff | pass; port skew 38.8 ps (limit 62.5), clock-pin slew 27.4 ps | rel-5 |
-| static IR drop, signoff | within 3% | 1.52% (10.7 mV) on the workload | rel-5 |
-| power on the workload at TT | at most 43 mW (release 1.2) | 40.3 mW, 20.8 mW of it in the macros (50.1 and 30.3 mW in release 1.1) | rel-5 |
-| die area | at most 26,754 um2 | 26,754 um2 as signoff measures it (the bounding box); the L itself is 20,065 um2 | rel-5 |
-| utilization over the L, final | reported | 54.8% (cells, taps, macros) | rel-5 |
-| SLVT share, final | at most 35% | 2.0% of 62,683 cells (SLVT 1,279) | rel-5 |
-| scan shift | every chain | pass on the placed and final netlists; fails on a cut chain | rel-5 |
-| four-state run, final netlist | no unknown control output | pass | rel-5 |
-| withdrawn shape absent | none in netlist, DEF, GDS | none | rel-5 |
-| hand-off views | checks pass | LEF, netlist and Liberty pins agree; every arc of the six Liberty views and the six early views (func and shift at SS, TT, FF; 3,084 and 3,088 a view) within 3 ps of flat timing, largest -1.82 ps (`dec_stall` clock-to-output at SS); broken copies fail; parent timing of `br_ckpt_valid` at FF 255.6 ps max, 248.7 ps min (rise) | rel-5 |
+| throughput | 6 micro-ops a cycle | 6.000 | rel-6 (bench workload) |
+| decode to dispatch latency | at most 5 cycles | 4 (5 for split groups) | rel-6 (bench) |
+| redirect to first renamed group | at most 4 cycles | 4, all 64 checkpoints restored | rel-6 (bench restore) |
+| bench, coverage, mutants | signoff bars | pass, two equivalent survivors | rel-6 |
+| cells | about 50,000 (planned 58,669, doc/specification.rst) | 58,643 synthesized (signoff's count), 62,683 in the final database | rel-6 |
+| outline | L, notch at the northeast for the branch unit | DIEAREA, core and rows are the L; nothing of the block over the notch (scripts/check_floorplan.tcl on the final database and DEF) | rel-6 |
+| core clock at SS with OCV | 1.25 ns | -7.2 ps after the tree; -11.7 ps at global route (-103.1 before repair, scan_en free); +4.6 ps at signoff | rel-6 |
+| hold after the tree | met at SS and FF | +17.8 ps at SS, +4.8 ps at FF | rel-6 |
+| hold buffers, all | at most 2,759 (release 1.2); aim fewer than 2,000 | 2,539; the aim of 2,000 is missed | rel-6 |
+| hold buffers on macro-pin paths | at most 1,061 (release 1.2) | 1,015 (111 at a macro pin, 904 through logic); rel-4 had 1,147 | rel-6 |
+| macro clock after the register mean | release 1.1's own figures (tree: +54 to +74 ps at SS; final: +30 to +78 ps at SS, +19 to +65 ps at FF) | tree +55 to +75 ps at SS (bank 4 1.0 ps after release 1.1's latest); final +54 to +76 ps at SS, +33 to +56 ps at FF | rel-6 (tree and final reports) |
+| macro paths, final SS | restore read and macro inputs met | restore read +576.0 ps, macro inputs +34.0 ps (release 1.1: +566.8 and +59.1 ps) | rel-6 |
+| clock pin slew at TT | at most 60 ps | 36.4 ps after the tree (at a macro gate), 27.4 ps at signoff | rel-6 |
+| global route | no overflow | 0 overflow in the first route; no router stop | rel-6 |
+| detailed routing | no violations | 0 markers (24,109 after the first pass) in 46 min at 14 threads (58 min in rel-5); the ECO's slew splits routed 599 to 0 in 15 min | rel-6 |
+| setup, signoff | met at every corner, both modes | +4.6 ps at SS, +169.0 ps at TT, +241.0 ps at FF (func); shift +7.3 ns | rel-6 |
+| hold, signoff | met at every corner, both modes | +25.9 ps at SS, +17.0 ps at TT, +8.6 ps at FF (func and shift) | rel-6 |
+| hold at FF for the parent | at least +6 ps, both modes | +8.6 ps in both | rel-6 |
+| DRC, LVS, routing | signoff | pass, 0 violations; the deck ran on 58 of the die's 289 windows (40,421 stock-class markers not judged; ASAP7 has no antenna rules) | rel-6 |
+| clocks, electrical | signoff | pass; port skew 38.8 ps (limit 62.5), clock-pin slew 27.4 ps | rel-6 |
+| static IR drop, signoff | within 3% | 1.52% (10.7 mV) on the workload | rel-6 |
+| power on the workload at TT | at most 43 mW (release 1.2) | 40.3 mW, 20.8 mW of it in the macros (50.1 and 30.3 mW in release 1.1) | rel-6 |
+| die area | at most 26,754 um2 | 26,754 um2 as signoff measures it (the bounding box); the L itself is 20,065 um2 | rel-6 |
+| utilization over the L, final | reported | 54.8% (cells, taps, macros) | rel-6 |
+| SLVT share, final | at most 35% | 2.0% of 62,683 cells (SLVT 1,279) | rel-6 |
+| scan shift | every chain | pass on the placed and final netlists; fails on a cut chain | rel-6 |
+| shift constraints time every scan hop | a hold path to every scan input and macro input in `shift` | 5,692 of 5,692 scan flops' SI pins and 574 of 574 untied macro inputs at SS and FF (worst +25.9 and +8.6 ps), and `scan_en` into the 30 clock gates; with the case on `scan_en` instead, 0 of the 4,176 gated flops' SI pins and 0 macro inputs | rel-6 (`runs/probes/shift_hops.tcl`) |
+| four-state run, final netlist | no unknown control output | pass | rel-6 |
+| withdrawn shape absent | none in netlist, DEF, GDS | none | rel-6 |
+| hand-off views | checks pass | LEF, netlist and Liberty pins agree; every arc of the six Liberty views and the six early views (func and shift at SS, TT, FF; 3,084 and 3,088 a view) within 3 ps of flat timing, largest -1.82 ps (`dec_stall` clock-to-output at SS); broken copies fail; parent timing of `br_ckpt_valid` at FF 255.6 ps max, 248.7 ps min (rise) | rel-6 |
 
 Run records are in [runs/](runs/index.rst): release 1.2 in
 [runs/rel5.rst](runs/rel5.rst) (its first build in
@@ -90,7 +100,7 @@ Run records are in [runs/](runs/index.rst): release 1.2 in
 [runs/release.rst](runs/release.rst), the closure studies in
 [runs/closure.rst](runs/closure.rst) and the L-die trial in
 [runs/ltrial.rst](runs/ltrial.rst). The congestion map of rel-5's global
-route, drawn by `make congestion`, is
+route (byte for byte rel-6's), drawn by `make congestion`, is
 [runs/congestion.png](runs/congestion.png):
 route-guide demand over tracks on the worst layer, averaged over 2.3 um
 tiles, from white through yellow and orange to red at 100%.
@@ -108,6 +118,15 @@ Closed:
 - Constraints for the `func` and `shift` modes; the flow from RTL to GDS
   with content-stamped stages; eight scan chains stitched by placement and
   again by clock arrival after the tree.
+- **Shift constraints that time every scan hop** (rel-6). `shift` mode
+  holds the scan flops' SE pins at 1 and leaves `scan_en` and the clock
+  gates' SE pins free, since OpenSTA passes no clock edge through an `ICG`
+  whose SE is held at 1. On rel-6's final database every scan flop's SI
+  pin and every untied macro input has a shift hold path, with this SDC and
+  with the hand-off folder's copy of it; with the case on `scan_en`, none
+  of the 4,176 gated flops' SI pins and none of the macro inputs had one
+  (runs/rel6.rst). The flow's shift check fails on that old form
+  (`make ci-flow`).
 - **L-shaped die.** Bounding box 163.512 x 163.620 um (26,754 um2), notch
   from (81.756, 81.810) to the die's northeast corner, L of 20,065 um2.
   DIEAREA, core and rows are the L, the rows east of the notch stop one
