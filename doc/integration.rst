@@ -269,7 +269,10 @@ is timed into the gates' SE pins. A parent that times the block flat in
 ``shift`` mode must hold the block's scan flops the same way, not its own
 scan enable net at the block's port. The folder's ``shift`` SDC carries
 one ``set_case_analysis`` line for each SE pin, as ``write_sdc`` writes
-them.
+them. On rel-6's final database, with that SDC and with
+``constraints/shift.sdc``, every scan flop's SI pin and every macro input
+that is not tied low has a hold path in ``shift`` at SS and FF
+(``runs/rel6.rst``).
 
 Power
 -----

@@ -4,7 +4,8 @@
 
 **Release 1.2 gates the checkpoint macros' clocks: power on the workload
 falls from 50.1 to 40.3 mW, and the hand-off gains early Liberty views. Its
-current build is run rel-6 (commit d3463f6, [runs/rel6.rst](runs/rel6.rst)),
+current build is run rel-6 (flow of commit d3463f6, figures and
+`runs/signoff.csv` at commit 0b5d2b9, [runs/rel6.rst](runs/rel6.rst)),
 whose `shift` constraints hold the scan flops' SE pins at 1 in place of the
 `scan_en` port, so that OpenSTA clocks the registers and macros behind the
 clock gates and times every scan hop. `signoff run --release` on its final
