@@ -141,7 +141,7 @@ it starts.
      - serious
      - The ``shift`` constraints hold the scan flops' SE pins at 1 and leave
        ``scan_en`` and the gates' SE pins free, so the gates pass the clock.
-       The flow's shift check sets only the scan flops' D pins aside.
+       The flow's shift check sets nothing aside.
      - ``make ci-flow``: the shift check passes, the same check fails with
        the case on the port (``tests/cases/shift_port_case.sdc``), and a
        stitched database whose first macro gate has lost its clock fails the

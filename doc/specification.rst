@@ -227,8 +227,9 @@ R      The raw redirect addresses the eight macros for a read and drops any
        into the dispatch output flops and into ``br_ckpt_valid``, empties
        the input buffer and sets ``dec_stall`` for R+1. The sequence is set
        to the value at which the redirected ID was taken, the one of the 64
-       values below the sequence whose low six bits are the ID. The ended IDs (the redirected one and every ID
-       taken after it, including one taken in R) are no longer taken.
+       values below the sequence whose low six bits are the ID. The ended
+       IDs (the redirected one and every ID taken after it, including one
+       taken in R) are no longer taken.
 R+1    Read data is loaded into both map banks, the configuration registers
        and the free vectors, ORed with the current free vectors and queues,
        the stamp matches and the frees applied in R+1. The queues are
