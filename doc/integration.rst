@@ -264,8 +264,8 @@ The ``shift`` constraints hold the scan flops' SE pins at 1, not the
 whose SE is held at 1, so a case on the port would leave every register
 and macro behind a clock gate without a clock in shift timing, and the scan
 hops into and out of them untimed, with nothing failing. With the case on
-the SE pins every scan hop and every macro input is timed, and ``scan_en``
-is timed into the gates' SE pins. A parent that times the block flat in
+the SE pins every scan hop and every macro input that is not tied low is
+timed, and ``scan_en`` is timed into the gates' SE pins. A parent that times the block flat in
 ``shift`` mode must hold the block's scan flops the same way, not its own
 scan enable net at the block's port. The folder's ``shift`` SDC carries
 one ``set_case_analysis`` line for each SE pin, as ``write_sdc`` writes

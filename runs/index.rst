@@ -221,7 +221,7 @@ standard cells, taps and macros.
      - ``rel5.rst``
    * - rel-6
      - 40b57cd
-     - release run of release 1.2 from a fresh clone on a new machine, with the ``shift`` constraints holding the scan flops' SE pins in place of ``scan_en``; layout stages equal to rel-5's; signoff PASS in a ``--record`` run and under the release bars; every scan hop and untied macro input has a shift hold path
+     - release run of release 1.2 from a fresh clone, with the ``shift`` constraints holding the scan flops' SE pins in place of ``scan_en``; layout stages equal to rel-5's; signoff PASS in a ``--record`` run and under the release bars; every scan hop and untied macro input has a shift hold path
      - +4.6
      - 0.0
      - +8.6 (FF)

@@ -17,9 +17,10 @@ gate as well as of every scan flop, and OpenSTA passes no rising edge
 through an ``ICG`` cell whose SE is held at 1 by case analysis. Every
 register and macro behind a gate then had no clock in shift timing: a run
 of the block, or of a flat parent, on that SDC left the scan hops into and
-out of them untimed, and nothing failed. signoff's own runs time gated
-shift paths, so the signed-off figures of rel-5 stand; the fault was in
-the delivered constraints and their comment. The flow's shift check
+out of them untimed, and nothing failed. The fault was in the delivered
+constraints and their comment: rel-6 times the same layout on the new
+constraints, and signoff's ``shift`` setup and hold figures come out equal
+to rel-5's. The flow's shift check
 (``flow/check_timing.tcl``) set the gated registers and macros aside, and
 the Liberty views were written from a copy of the SDC with the case moved
 to the scan flops' SE pins.
@@ -45,8 +46,8 @@ The change
 The run
 -------
 
-Run rel-6 began as a fresh ``git clone`` of commit 87888e6 on a new
-machine, with ``build`` linked to an empty folder. ``make floorplan
+Run rel-6 began as a fresh ``git clone`` of commit 87888e6, with
+``build`` linked to an empty folder. ``make floorplan
 THREADS=14`` built synthesis and the floorplan on that commit, whose
 inputs later commits do not change. The clone then moved to commit
 af7d661 (the constraints of f42c1b3 and the interface text), and
@@ -66,8 +67,8 @@ The stages repeat rel-5's at the same thread count:
 stage               figures
 ==================  ==========================================================
 global route        -14.0 ps after the second setup round, -11.7 ps (TNS
-                    -521.7 ps) and hold +8.7 ps after 902 hold buffers,
-                    as in rel-5
+                    -521.7 ps) and hold +8.7 ps after the hold repair, as
+                    in rel-5; 902 hold buffers in that repair
 detailed route      24,109, 5,598, 4,915, 243, 7, 0 markers, as in rel-5,
                     in 46 min at 14 threads
 routing ECO         18 swaps; slew splits of ``net511`` (33 pins),
@@ -129,7 +130,14 @@ the SE pins, and the worst of them equals signoff's hold at SS and FF
 (+25.9 and +8.6 ps).
 
 With the case on the port, 39 ungated scan flops also lose their hold
-path: their SI is driven from a gated flop, which has no clock.
+path: the probe traces the SI of each of the 39, through buffers, to a
+scan flop clocked through a gate, which then has no clock.
+
+signoff's own shift timing in the record run
+(``signoff/record/timing/shift/SS/sta.tsv``) lists a hold slack for the
+same pins: all 5,692 SI pins, the 574 untied macro inputs and the 30
+clock gates' SE pins, among 12,802 endpoints in ``shift`` against 12,772
+in ``func``.
 
 Signoff
 -------
@@ -145,10 +153,11 @@ then its ``--release`` run.
   of it in the macros; DRC 0 (58 of 289 windows, 40,421 stock-class
   markers not judged); LVS and routing pass.
 - ``runs/signoff.csv``: every figure equals rel-5's except
-  ``timed_endpoints``, 25,544 in rel-5 and 25,574 in rel-6. The probe above
-  finds 30 clock-gate SE pins that ``scan_en`` now reaches in ``shift``
-  mode; that the 30 endpoints are these pins was not read from signoff's
-  reports.
+  ``timed_endpoints``, 25,544 in rel-5 and 25,574 in rel-6. rel-6's is
+  12,772 ``func`` and 12,802 ``shift`` endpoints, 30 of the ``shift`` ones
+  the clock gates' SE pins (read from the record run's ``sta.tsv``).
+  rel-5's 25,544 is twice 12,772; rel-5's per-mode files were not kept, so
+  that its ``shift`` count was 12,772 is inferred, not read.
 - ``--release``: **SIGNOFF PASS** with nothing open (29 passed; n/a:
   frozen, antenna, rebuilt, levels, faults), record 18 of 18 against the
   figures of the record run.
@@ -161,8 +170,9 @@ the twelve views within 3 ps of flat timing (3,084 a ``func`` view, 3,088
 a ``shift`` view; largest -1.82 ps at SS, -1.58 ps at TT, -1.51 ps at FF,
 on ``dec_stall`` clock-to-output), every broken copy failing; the parent
 trial's ``br_ckpt_valid`` at FF, 255.64 ps max and 248.69 ps min (rise).
-The ``shift`` views have the same arcs as rel-5's, which were already
-written from the SE-pin case. ``make signoff`` began at 03:16 UTC and
+The ``shift`` views have as many arcs as rel-5's, with the same largest
+differences; rel-5's views were already written from the SE-pin case.
+They were not compared arc by arc. ``make signoff`` began at 03:16 UTC and
 exited 0 at 05:41 UTC.
 
 ``.ci/run`` passed on a clean clone of commit af7d661 with an empty HOME

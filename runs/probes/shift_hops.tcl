@@ -68,26 +68,35 @@ foreach path [find_timing_paths -path_delay min -to $pins -group_path_count [lle
     if {![dict exists $worst $kind] || $slack < [dict get $worst $kind]} { dict set worst $kind $slack }
 }
 
+# For a pin without a path, the instance that drives it through buffers, and whether a gate clocks it.
+proc source_of {name} {
+    set source [source_instance [get_pins $name]]
+    if {$source eq ""} { return "no driver" }
+    set ref [get_property $source ref_name]
+    set gate [expr {[string match SDFH* $ref] && [gated $source CLK] ? ", behind a gate" : ""}]
+    return "[get_full_name $source] ($ref$gate)"
+}
+
 foreach kind {"SI ungated" "SI behind a gate" "macro input ungated" "macro input behind a gate" "macro input tied"} {
     set total 0
-    set timed 0
+    set missing {}
     dict for {name each} $kinds {
         if {$each ne $kind} continue
         incr total
-        if {[dict exists $found $name]} { incr timed }
-    }
-    set missing {}
-    dict for {name each} $kinds {
-        if {$each eq $kind && ![dict exists $found $name]} { lappend missing $name }
+        if {![dict exists $found $name]} { lappend missing $name }
     }
     set slack [expr {[dict exists $worst $kind] ? [format "%.1f ps" [dict get $worst $kind]] : "none"}]
     puts [format "HOPS %s %s %s: %d of %d pins have a hold path, worst hold slack %s" \
-        [file tail $env(SDC)] $env(CORNER) $kind $timed $total $slack]
-    foreach name [lrange $missing 0 19] {
-        set net [get_nets -quiet -of_objects [get_pins $name]]
-        set drivers [expr {$net eq "" ? "" : [get_pins -quiet -of_objects $net -filter "direction == output"]}]
-        set driver [expr {$drivers eq "" ? "no driver" : [get_property [get_cells -of_objects $drivers] ref_name]}]
-        puts "HOPS   no hold path: $name, driven by $driver"
+        [file tail $env(SDC)] $env(CORNER) $kind [expr {$total - [llength $missing]}] $total $slack]
+    set from_gated 0
+    foreach name $missing {
+        set source [source_of $name]
+        if {[string match "*behind a gate)" $source]} { incr from_gated }
+        if {[lsearch -exact [lrange $missing 0 19] $name] >= 0} { puts "HOPS   no hold path: $name, from $source" }
+    }
+    if {[llength $missing]} {
+        puts [format "HOPS %s %s %s: %d of the %d without a path are driven from a scan flop behind a gate" \
+            [file tail $env(SDC)] $env(CORNER) $kind $from_gated [llength $missing]]
     }
 }
 
