@@ -96,7 +96,8 @@ Dispatch and credits
 
 A lane whose valid is 0 keeps the micro-op it last carried, and
 ``br_ckpt_id`` keeps the last announced ID while ``br_ckpt_valid`` is 0. Both
-are undefined until first loaded after power-up.
+are undefined until first loaded after power-up, and ``br_ckpt_id`` also from
+E+1 of a reset until the next announcement.
 
 In every cycle each cluster port carries the micro-ops steered to it from one
 group (or from one step of a split group), packed into lanes from lane 0 in
@@ -226,8 +227,9 @@ The block has one reset, ``rst_n``, for its one clock. It is registered once
 inside the block. The flops that face the ports (``dec_stall``, the input
 buffer valids, the dispatch valids and ``br_ckpt_valid``) are reset while
 either ``rst_n`` or its registered copy is 0. The rest of the control state
-is reset by the registered copy, one cycle later. The lanes' micro-ops and
-``br_ckpt_id`` are not reset and keep their values through a reset.
+is reset by the registered copy, one cycle later. The lanes' micro-ops are
+not reset and keep their values through a reset. ``br_ckpt_id`` is not reset
+and is undefined from E+1 until the next announcement.
 
 Let E be the first cycle with ``rst_n`` at 0, and F the first cycle after it
 with ``rst_n`` at 1.
