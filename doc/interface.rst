@@ -9,31 +9,31 @@ edge that ends cycle t. Outputs change only just after a rising edge.
 Ports
 -----
 
-===================  ===  =====  ==========================================
-port                 dir  width  use
-===================  ===  =====  ==========================================
-``clk``              in   1      clock
-``rst_n``            in   1      synchronous reset, active low
-``dec_valid``        in   6      slot valids, contiguous from slot 0
-``dec_uop``          in   288    six 48-bit micro-ops, slot s at [48s+47:48s]
-``dec_stall``        out  1      the block takes no group in this cycle
-``br_redirect_valid``  in  1     redirect to a checkpoint
-``br_redirect_ckpt`` in   6      its ID
-``br_release_valid`` in   1      release of a checkpoint
-``br_release_ckpt``  in   6      its ID
-``br_ckpt_valid``    out  1      a checkpoint ID is announced
-``br_ckpt_id``       out  6      the announced ID
-``ret_free_valid``   in   6      free valids, any pattern
-``ret_free_tag``     in   48     six tags, free k at [8k+7:8k]
-``dispC_valid``      out  3      lane valids of cluster C (0 to 3),
-                                 contiguous from lane 0
-``dispC_uop``        out  192    three 64-bit micro-ops, lane l at
-                                 [64l+63:64l]
-``dispC_credit``     in   2      credits returned by cluster C, 0 to 3
-``scan_en``          in   1      scan shift enable, 0 in functional mode
-``scan_in``          in   8      scan chain inputs
-``scan_out``         out  8      scan chain outputs
-===================  ===  =====  ==========================================
+=====================  ===  =====  ==========================================
+port                   dir  width  use
+=====================  ===  =====  ==========================================
+``clk``                in   1      clock
+``rst_n``              in   1      synchronous reset, active low
+``dec_valid``          in   6      slot valids, contiguous from slot 0
+``dec_uop``            in   288    six 48-bit micro-ops, slot s at [48s+47:48s]
+``dec_stall``          out  1      the block takes no group in this cycle
+``br_redirect_valid``  in   1      redirect to a checkpoint
+``br_redirect_ckpt``   in   6      its ID
+``br_release_valid``   in   1      release of a checkpoint
+``br_release_ckpt``    in   6      its ID
+``br_ckpt_valid``      out  1      a checkpoint ID is announced
+``br_ckpt_id``         out  6      the announced ID
+``ret_free_valid``     in   6      free valids, any pattern
+``ret_free_tag``       in   48     six tags, free k at [8k+7:8k]
+``dispC_valid``        out  3      lane valids of cluster C (0 to 3),
+                                   contiguous from lane 0
+``dispC_uop``          out  192    three 64-bit micro-ops, lane l at
+                                   [64l+63:64l]
+``dispC_credit``       in   2      credits returned by cluster C, 0 to 3
+``scan_en``            in   1      scan shift enable, 0 in functional mode
+``scan_in``            in   8      scan chain inputs
+``scan_out``           out  8      scan chain outputs
+=====================  ===  =====  ==========================================
 
 Micro-op formats
 ----------------

@@ -1,5 +1,5 @@
 Run rel-5: release 1.2 on the corrected constraint reads
-=======================================================
+========================================================
 
 Run rel-5 builds release 1.2 again with the flow of commit abf7053, whose
 sessions read the constraints on their own parasitics, and whose tree step
@@ -305,22 +305,19 @@ What rel-5 shows
 rel-5 meets every target of release 1.2 that rel-4 missed, in the final
 database of the fourth start:
 
-=================================  ============  ============  ============
-figure                             rel-3 (1.1)   rel-4 (1.2)   rel-5
-=================================  ============  ============  ============
-hold buffers, all                  2,759         2,728         2,539
-hold buffers on macro-pin paths    1,061         1,147         1,015
-macro clock after the mean, tree,  54 to 74 ps   55 to 82 ps   55 to 75 ps
-SS
-macro clock after the mean, final, 30 to 78 ps   53 to 95 ps   54 to 76 ps
-SS
-macro clock after the mean, final, 19 to 65 ps   32 to 69 ps   33 to 56 ps
-FF
-setup into macro inputs, final SS  +59.1 ps      +37.2 ps      +34.0 ps
-setup from macro clocks, final SS  +566.8 ps     +546.9 ps     +576.0 ps
-hold at FF, signoff                +8.0 ps       +7.6 ps       +8.6 ps
-setup at SS, signoff               +8.5 ps       +4.0 ps       +4.6 ps
-=================================  ============  ============  ============
+=====================================  ============  ============  ============
+figure                                 rel-3 (1.1)   rel-4 (1.2)   rel-5
+=====================================  ============  ============  ============
+hold buffers, all                      2,759         2,728         2,539
+hold buffers on macro-pin paths        1,061         1,147         1,015
+macro clock after the mean, tree, SS   54 to 74 ps   55 to 82 ps   55 to 75 ps
+macro clock after the mean, final, SS  30 to 78 ps   53 to 95 ps   54 to 76 ps
+macro clock after the mean, final, FF  19 to 65 ps   32 to 69 ps   33 to 56 ps
+setup into macro inputs, final SS      +59.1 ps      +37.2 ps      +34.0 ps
+setup from macro clocks, final SS      +566.8 ps     +546.9 ps     +576.0 ps
+hold at FF, signoff                    +8.0 ps       +7.6 ps       +8.6 ps
+setup at SS, signoff                   +8.5 ps       +4.0 ps       +4.6 ps
+=====================================  ============  ============  ============
 
 Hold buffers by the pin they serve, in the final databases
 (``scripts/hold_causes.tcl``):

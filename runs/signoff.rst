@@ -52,21 +52,21 @@ timing repair has run: the setup miss is the one left at global route
 (-16.3 ps), and the hold miss is one input whose 10 ps margin on placement
 parasitics was not enough on extracted ones.
 
-=====================  =================================  ===========
-check                  figure                              result
-=====================  =================================  ===========
-drc                    0 markers beyond a stock block's    pass
-lvs                    metal traced to every pin           pass
-routing                0 router markers, no open or short  pass
-clocks                 port registers, slew, skew          pass
-ir                     2.18% (15.3 mV) on the workload     pass
-power                  50.4 mW (30.3 mW in the macros)     pass
-equiv, rtl, gatesim    final netlist against synth, RTL    pass
-bench, coverage        nine runs, 90% bars                 pass
-mutants                two equivalent survivors            pass
-slack                  setup -15.3 ps SS, hold -0.1 ps FF  fail
-structure              bit 63 of each lane                 fail, fixed
-=====================  =================================  ===========
+=====================  ===================================  ===========
+check                  figure                               result
+=====================  ===================================  ===========
+drc                    0 markers beyond a stock block's     pass
+lvs                    metal traced to every pin            pass
+routing                0 router markers, no open or short   pass
+clocks                 port registers, slew, skew           pass
+ir                     2.18% (15.3 mV) on the workload      pass
+power                  50.4 mW (30.3 mW in the macros)      pass
+equiv, rtl, gatesim    final netlist against synth, RTL     pass
+bench, coverage        nine runs, 90% bars                  pass
+mutants                two equivalent survivors             pass
+slack                  setup -15.3 ps SS, hold -0.1 ps FF   fail
+structure              bit 63 of each lane                  fail, fixed
+=====================  ===================================  ===========
 
 The whole run took 16 minutes beside the flow's final reports.
 
