@@ -179,8 +179,10 @@ exited 0 at 05:41 UTC.
 ("ci: 4 passed, 0 failed"); the clone moved to d3463f6 before its flow
 checks ran, so those ran the shift check of d3463f6, which passed on the
 new constraints and failed on ``tests/cases/shift_port_case.sdc``. It passed again
-on a clean clone of commit 64457d7, which holds rel-6's records; later
-commits change documents only.
+on a clean clone of commit 64457d7, which holds rel-6's records. Later
+commits change documents and the probe script, which CI does not run;
+``.ci/run`` passed on a clean clone of dada53d with an empty HOME ("ci: 4
+passed, 0 failed").
 
 Open after rel-6
 ----------------
